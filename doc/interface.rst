@@ -42,8 +42,10 @@ Clocks and resets
        ``u_bank<k>``, bits 11:10 to the top's ``clk`` registers and bit 12
        to its ``pclk`` registers
 
-Both resets are released through synchronizers, so the first edge at which
-logic leaves reset is two to three edges of its own clock after the release.
+Both clocks must run while their resets are low, because the datapath
+registers use synchronous reset. Both resets are released through
+synchronizers, so the first edge at which logic leaves reset is two to three
+edges of its own clock after the release.
 While ``rst_n`` is low, or until the clear sweep that follows it has ended,
 every ``pipeN_ready`` is low. A reset of one domain alone leaves the other
 domain running. The details of each phase of the clock-crossing handshake are
@@ -147,7 +149,8 @@ sent one per cycle, so each extra update on a sub-bank costs one cycle. A
 group leaves the top's head register when every one of its updates has been
 sent. Each cycle in which a group stays at the head for another cycle is a
 stall, and for each stall the engine later holds ``ready`` low for one cycle,
-so the queue that the stall built up drains again.
+so the queue that the stall built up drains again. A cycle in which ``ready``
+is already low for lack of credits counts as that repayment.
 
 Two updates to one counter, in one group or in any two cycles, both count.
 The order of additions to one counter is the order in which groups
@@ -241,8 +244,9 @@ Profile staging
 Software writes the eight staging words, then writes ``PROF_CMD`` with
 operation 0. The whole entry changes between two descriptors of that
 pipeline: a descriptor that transferred before the commit uses the old entry
-in full, and one after uses the new entry in full. For the one cycle in which
-the table is written, that pipeline's ``ready`` is low. A fetch reads an entry
+in full, and one after uses the new entry in full. That pipeline's ``ready``
+is low for one cycle, the cycle before the table is written, so no descriptor
+of that pipeline uses the table port at the write. A fetch reads an entry
 into the staging register in the same way, and the staging words then read it
 back. The staging register is zero after a core reset.
 
@@ -272,8 +276,10 @@ Partition ports
 
 The partitions are clocked by ``clk`` only, and take a synchronous ``rst_n``
 from the top's reset pipeline. Every partition port is registered inside the
-partition, and every port listed here is timed with 350 ps inside the
-partition and 650 ps in the top.
+partition. Every port listed here is timed with 350 ps inside the partition and
+650 ps in the top. The index's pipeline ports keep the die's budgets instead,
+650 ps outside the die and 350 ps inside, since they abut the top's west pins
+and the top adds only its port buffer.
 
 ``ctr_index``
 ~~~~~~~~~~~~~
@@ -307,7 +313,10 @@ west pins, and these ports towards the top:
        ``14*p+13:14*p``
    * - ``credit_release[1:0]``
      - in
-     - Number of groups that the top released in this cycle, 0 to 2
+     - Number of groups that the top released in this cycle, 0 to 2. Two
+       groups are released together when one leaves the head in the cycle in
+       which a group whose slots were all disabled or dropped is released
+       from the merge stage.
    * - ``credit_stall``
      - in
      - The head held a group for another cycle; hold ``ready`` low for one
@@ -340,8 +349,8 @@ partition has ended its sweep, ``credit_open`` is high and no stall is being
 paid back. Every cycle with ``ready`` high takes one credit, whether or not a
 descriptor transfers. A cycle in which no descriptor transferred returns its
 credit inside the partition, and every other group returns its credit through
-``credit_release``. ``ready`` of one pipeline is also low for the cycle in
-which its table is written or fetched.
+``credit_release``. ``ready`` of one pipeline is also low for the cycle
+before its table is written or read for a commit or fetch.
 
 ``ctr_bank``
 ~~~~~~~~~~~~

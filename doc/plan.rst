@@ -1,0 +1,1119 @@
+Plan
+====
+
+The counter pool engine counts bytes and packets for four ingress pipelines.
+Each pipeline hands over one descriptor per cycle. The index partition looks up
+the descriptor's profile in that pipeline's own table and turns it into as
+many as four counter updates, so the four pipelines give up to 16 updates per
+cycle. The top merges updates that one packet makes to the same counter, queues
+the four descriptors of a cycle as one group, and sends each update through a
+crossbar to one of 16 sub-banks in four bank partitions. Each sub-bank holds
+128 counter pairs (64-bit bytes, 64-bit packets) in two memories and adds the
+increment in a read-add-write pipeline that forwards its own recent results.
+Software reads and clears counters and writes profiles over APB.
+
+Ports, registers and what software sees are specified in Interface, and are
+not repeated here. Figures that rest on the typical-only abstract views of the
+memories (their timing, area and power) are estimates, and so are the cell
+counts until the first synthesis, whose figures are kept in the run records.
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Cells (estimate)
+     - Memories
+   * - ``ctr_pool`` (top)
+     - one
+     - 15,000 own
+     - none
+   * - ``ctr_index``
+     - ``u_index``
+     - 20,000
+     - 4 x ``fakeram7_64x256`` (profile tables, single port)
+   * - ``ctr_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - 19,000 each
+     - 8 x ``fakeregfile_128x64`` (counters, 1R1W)
+
+This gives 111,000 placed cells (54,000 unique) and 36 memories. The bank is
+hardened once and placed four times.
+
+The number of sub-banks per bank, ``SUBBANKS`` in ``ctr_pkg``, is planned at 4
+and may be 2, 3 or 4. It is set once, at first synthesis, to the legal value
+whose total placed cell count comes nearest 111,000, and the choice is
+recorded in the run records. On a tie we take the larger value, because it
+gives the higher peak rate. The peak is 4 x ``SUBBANKS`` updates per cycle.
+
+Pipeline
+--------
+
+A descriptor transfers at edge 0. Its updates are written into the counter
+memories at edge 10, one cycle inside the limit of 11 that the pipelines'
+drain handshake counts on. This holds when the group meets no conflict and the
+top's queue is empty, and the stall payback described below makes it hold
+again after any stall has been repaid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 50 10 26
+
+   * - Edge
+     - Level
+     - Register loaded
+     - Bits
+     - Placed
+   * - 0
+     - index
+     - Input register (valid, meta, len, prof)
+     - 4 x 85
+     - at the west pins
+   * - 1
+     - index
+     - Profile table captures ``prof`` as its address
+     - 4 x 6
+     - table pins
+   * - 2
+     - index
+     - Slot register: per slot, the field selected and masked from the table
+       output, with enable, shift, base and limit
+     - 4 x 172
+     - beside each table
+   * - 3
+     - index
+     - Lane register: per lane valid, 11-bit index and drop, per pipeline the
+       length
+     - 265
+     - at the east edge
+   * - 4
+     - top
+     - Merge register: per lane valid, index and count, per pipeline the
+       length
+     - 280
+     - spine, beside each stripe
+   * - 5
+     - top
+     - Head register (the group being sent, with a sent bit per lane) or a
+       skid entry
+     - 296 or 280
+     - junction, or the skid segments
+   * - 6
+     - top
+     - Crossbar register: per sub-bank valid, entry, bytes and packets
+     - 16 x 27
+     - row channel, beside the bank
+   * - 7
+     - bank
+     - Bank input register, the tail of the update queue
+     - 4 x 27
+     - at the bank pins
+   * - 8
+     - bank
+     - Counter memories capture the read address
+     - 4 x 7
+     - memory pins
+   * - 9
+     - bank
+     - Sum register: the old value or a forwarded one, plus the increment
+     - 4 x 135
+     - beside the memories
+   * - 10
+     - bank
+     - Counter memories capture the write
+     - 4 x 135
+     - memory pins
+
+The slot register holds 43 bits per slot (enable 1, field 16, shift 4, base
+11, limit 11), so 172 per pipeline. Selecting and masking the field straight
+after the table leaves the lane stage with the shift, the add, the two checks
+and the route to the east edge. At SS with LVT cells we estimate about 650 ps
+for the slot stage, which starts at the table's typical-only output, and about
+750 ps for the lane stage. The latter includes the route of up to 140 um that
+the west tables' slots take round the table block. These two stages and the
+sub-bank's forwarding loop are the tightest paths in the design.
+
+Index and drop rule
+~~~~~~~~~~~~~~~~~~~
+
+The slot layout and the field extraction are given in Interface, section
+"Profiles". The field is ``meta`` shifted right by ``offset`` and masked to
+``width`` bits (16 at most), and the index is ``base + (field << shift)``.
+Because the field has up to 16 bits and the shift is up to 15, the sum needs
+32 bits, and it is formed and checked at that width. An enabled slot is
+dropped when the 32-bit sum is above ``limit`` or at or above the pool size of
+512 x ``SUBBANKS``. Only an update that passes both checks is cut to its
+11-bit index. For example:
+
+* Base 100, limit 200 and a field of 2,148 with no shift give 2,248, which is
+  dropped. Cut to 11 bits first, it would read 200 and count into counter 200.
+* With ``SUBBANKS`` = 3 and limit 1,600, index 1,550 is at or above the pool
+  size of 1,536 and is dropped, instead of wrapping onto counter 14.
+
+The index is split into a sub-bank and an entry. Sub-bank ``s`` is local
+sub-bank ``s mod SUBBANKS`` of bank ``s div SUBBANKS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SUBBANKS``
+     - Sub-banks
+     - Pool
+     - Sub-bank
+     - Entry (7 bits)
+   * - 2
+     - 8
+     - 1,024
+     - index mod 8
+     - index div 8
+   * - 3
+     - 12
+     - 1,536
+     - index mod 12
+     - index div 12
+   * - 4
+     - 16
+     - 2,048
+     - index mod 16
+     - index div 16
+
+With 2 or 4 the split is wiring. With 3 it is a constant division by 12, which
+the top does where it decodes the sub-banks of a group. Merging compares whole
+indices, so it does not depend on the split. The largest entry is 127 in every
+case (1,535 div 12 = 127).
+
+The lane register carries each lane's drop bit, and the top adds the drops of
+each pipeline (0 to 4 per cycle) to its ``DROP`` register. A dropped lane is
+not valid and takes no part in merging or scheduling.
+
+Merging
+~~~~~~~
+
+Within one descriptor, valid lanes with the same index are merged into the
+lowest-numbered of them, which gets a count of 1 to 4, and the others are
+cleared. The count is kept as count - 1 in 2 bits. After the queue, the
+crossbar stage forms the increments as count x length bytes and count packets,
+so merging never changes a counter's final value. For example, a 1,500-byte
+packet whose slots 0 and 2 both reach counter 100 sends one update of 3,000
+bytes and 2 packets. The byte increment fits 16 bits, since 4 x 16,383 is
+65,532.
+
+A skid entry holds a whole group: per lane valid, index and count, and the
+four lengths, which is 16 x (1 + 11 + 2) + 4 x 14 = 280 bits. Merging is done
+per descriptor only. Updates of different descriptors to one counter stay
+separate and are sent one per cycle like any other conflict.
+
+Group scheduler
+~~~~~~~~~~~~~~~
+
+The head register holds one group and a sent bit per lane. In each cycle, for
+each sub-bank that has a credit and is not taken by a read-and-clear, the
+lowest-numbered valid lane on that sub-bank that is not yet sent is sent, and
+its sent bit is set. The group leaves the head when every valid lane is sent,
+and the next group is loaded at the same edge, from the skid queue if it holds
+one and otherwise straight from the merge register. A conflict-free group
+takes one cycle, and each extra update on one sub-bank takes one more. For
+example, a group with lanes 0, 5 and 9 on sub-bank 3 and its other lanes on
+distinct sub-banks stays at the head for three cycles.
+
+A group in which every slot of every descriptor was disabled or dropped has no
+update to send. The
+top releases its credit from the merge stage without queueing it, so in one
+cycle the top can release that group and the one leaving the head, which is
+why ``credit_release`` counts up to 2.
+
+Credit loops
+------------
+
+Group credits
+~~~~~~~~~~~~~
+
+The index holds a counter that starts at 12. Every cycle with ``ready`` high
+(the group open) takes one credit. A cycle in which nothing transferred
+returns its credit inside the index two edges later. A group that did transfer
+returns it through the top as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 0
+     - The group transfers and takes a credit
+   * - 3 to 5
+     - Lane register, merge register, head register
+   * - 6
+     - Every lane is sent, the group leaves the head and the top's release
+       register is set
+   * - 7
+     - The index's pin register holds ``credit_release``
+   * - 8
+     - The counter takes the release and the ``ready`` register is high again
+   * - 9
+     - The credit is used by the next group
+
+The loop is nine cycles, so nine credits sustain one group per cycle and
+twelve leave three groups of slack. Twelve credits bound the groups between
+the input register and their release to twelve, and one of them is at the
+head, so the skid queue never holds more than eleven groups. It has twelve
+entries.
+
+Sub-bank credits
+~~~~~~~~~~~~~~~~
+
+The top holds six credits per sub-bank, and each bank's update queue holds six
+updates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Step
+   * - 6
+     - The update is sent (crossbar register) and takes a credit
+   * - 7
+     - Bank input register, the queue's tail
+   * - 8
+     - The update leaves the queue into the read, and the bank's credit
+       register pulses
+   * - 9
+     - The top's pin register holds ``upd_credit``
+   * - 10
+     - The credit is counted and used by the next send
+
+The loop is four cycles against six credits. The bank serves one operation
+per sub-bank per cycle and the top sends at most one, so in traffic the queue
+holds only the update passing through it, and a sub-bank never runs out of
+credits. Only the clear sweep keeps the read-add-write slot from the queue, and
+no traffic is admitted then. The scheduler still checks the credit, and a lane
+without one waits at the head.
+
+Stall payback
+~~~~~~~~~~~~~
+
+Each cycle in which the head keeps its group for another cycle is a stall. The
+cause can be a conflict, a sub-bank without a credit, or a read-and-clear that
+takes the sub-bank's send slot. For each stall the top sends one
+``credit_stall`` pulse from a register, and the index closes the group (all
+four ``ready`` low) for one cycle per pulse.
+
+Without this, a stall under full-rate traffic would leave a backlog that never
+drains. Take a group with four updates on one sub-bank. It stays at the head
+for four cycles, so three groups pile up in the skid queue. The twelve credits
+cover a loop of nine plus those three, so the input keeps its full rate, the
+queue never empties, and every later descriptor would be written 13 cycles
+after it transferred, past the limit.
+
+The index holds ``ready`` low in the cycle after each pulse reaches its pin
+register. If that cycle is already closed for lack of credits, it repays the
+stall just the same, because either kind of closed cycle lets the queue drain
+by one group. Pulses come at most one per cycle, so each one has a cycle of
+its own. The example below has conflict-free groups ``Gk`` accepted at every
+edge ``k`` after the conflicting group ``G0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Head after the edge
+     - Skid queue after the edge
+     - ``credit_stall`` set
+     - Transfer at the edge
+   * - 5
+     - G0
+     - empty
+     - no
+     - G5
+   * - 6
+     - G0 (one lane sent)
+     - G1
+     - yes
+     - G6
+   * - 7
+     - G0 (two sent)
+     - G1, G2
+     - yes
+     - G7
+   * - 8
+     - G0 (three sent)
+     - G1 to G3
+     - yes
+     - G8
+   * - 9
+     - G1 (G0 has left)
+     - G2 to G4
+     - no
+     - none (payback)
+   * - 10
+     - G2
+     - G3 to G5
+     - no
+     - none (payback)
+   * - 11
+     - G3
+     - G4 to G6
+     - no
+     - none (payback)
+   * - 12
+     - G4
+     - G5 to G7
+     - no
+     - G12
+   * - 13
+     - G5
+     - G6 to G8
+     - no
+     - G13
+   * - 14
+     - G6
+     - G7, G8
+     - no
+     - G14
+   * - 15
+     - G7
+     - G8
+     - no
+     - G15
+   * - 16
+     - G8
+     - empty
+     - no
+     - G16
+   * - 17
+     - G12
+     - empty
+     - no
+     - G17
+
+The pulses set at edges 6 to 8 reach the index's pin register at 7 to 9, and
+``ready`` is low in the cycles ending at edges 9 to 11. Groups G1 to G8 are
+written 13 cycles after they transferred. G12 finds the queue empty and is
+written at edge 22, 10 cycles after it transferred. So every stall is repaid
+by one idle input cycle, the queue empties again, and the 10-cycle latency
+holds for conflict-free traffic once the stalls before it are repaid. The
+throughput cost is the stall itself and nothing more.
+
+A read-and-clear takes its sub-bank's send slot in the top, so the bank uses
+its read-add-write slot for the command in the cycle in which it would have
+taken an update. It therefore cannot leave a standing entry in the bank's
+update queue. If the head had a lane waiting for that sub-bank, the lane waits
+one cycle and that cycle is a stall like any other.
+
+Read-add-write
+--------------
+
+Each sub-bank runs one operation per cycle. At edge 8 the entry at the head of
+the queue is captured as the memories' read address, and a read register
+holds the entry and the increments. At edge 9 the sum register loads the old
+value plus the increment. At edge 10 the memories capture the write from the
+sum register, and a write register keeps a copy of that word and its entry.
+
+An update that reads an entry written one or two operations before it would
+see a stale word. The memory returns the old word when it is read at the same
+edge that writes the same address. So the old value is chosen, newest first,
+from:
+
+#. the sum register, if it holds the same entry (the previous operation, not
+   yet written),
+#. the write register, if it holds the same entry (the one before, written at
+   the same edge as this read),
+#. the memory's read data.
+
+Updates to one counter in consecutive cycles all count. The loop from the sum
+register through the entry compare, the forwarding mux and the 64-bit adder
+back to the sum register must close in one cycle beside the memories.
+
+A read-and-clear is a read-add-write that writes zero. It reads the pair with
+the same forwarding, puts zero in the sum register, so a later update of that
+entry forwards zero, and hands the old values to the bank's result registers,
+which ``rc_done`` marks.
+It takes the read-add-write slot ahead of the queue. The queue is empty when
+it arrives (see Sub-bank credits), so it follows every update that reached the
+bank before it.
+
+After a core reset every sub-bank writes zero to its 128 entries, one per
+cycle (128 cycles), and the index writes zero to the 64 entries of its four
+tables (64 cycles). ``ready`` stays low until both sweeps have ended, which the
+index learns from its own sweep and from ``credit_open``.
+
+Clocks and constraints
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``clk``
+     - 1.000 ns in ``func``, 10 ns in ``shift``
+   * - ``pclk``
+     - 10 ns, asynchronous to ``clk``
+   * - Scan shift
+     - 100 MHz, both clocks
+   * - Clock uncertainty
+     - 30 ps setup, 8 ps hold
+   * - Setup corner
+     - SS, 0.63 V, 100 C, 5% OCV
+   * - Hold corners
+     - SS and FF, 5% OCV
+   * - SLVT cells
+     - at most 35% of cells
+   * - Modes
+     - ``func`` (``scan_en`` and ``test_mode`` 0) and ``shift`` (both 1)
+
+Port budgets are split between the logic outside a level and inside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Levels
+     - Outside
+     - Inside
+   * - ``pipeN_valid``, ``pipeN_meta``, ``pipeN_len``, ``pipeN_prof``
+     - top and index
+     - 650 ps
+     - 350 ps
+   * - ``pipeN_ready``
+     - top and index
+     - 650 ps
+     - 350 ps
+   * - APB, in and out
+     - top
+     - 4.5 ns
+     - 5.5 ns
+   * - Other partition ports
+     - index and bank
+     - 650 ps (the top's wire and logic)
+     - 350 ps
+   * - Every port in ``shift``
+     - every level
+     - 4.0 ns
+     - 6.0 ns
+
+The pipelines' last stages sit across the die, which leaves 350 ps at the west
+pins. The first flops therefore sit at the pins (edge 0) and ``ready`` leaves a
+register. The index's ``pipe*`` ports take the top's budgets, because they abut
+the top's west pins through the 2-um margin. The top's port buffer in that
+margin falls inside the index's 350 ps, and the flat timing run checks the sum.
+Every partition port is registered within 20 um of its pin, so 350 ps inside
+is a short wire and one flop.
+
+Signals between ``clk`` and ``pclk`` pass only through ``ctr_sync`` in a
+four-phase handshake, with the command and the result held stable while the
+request or acknowledge crosses. Those paths carry a maximum delay of 1.0 ns in
+each direction and no hold check. The held data settles within 1.0 ns, which
+is before the request can have passed the second stage of its synchronizer,
+so the receiving side never samples it while it changes.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through ``ctr_rst_sync``
+(two stages). The datapath flops use synchronous reset, so the clock must run
+during a reset. After its synchronizer the core reset runs down a short reset
+pipeline, two registers to each bank and to the top's own logic, and one to
+the index, and each partition registers it again at its pin. The index's
+``ready`` registers take the reset straight from its pin and the logic behind
+them takes the pin register's copy, so ``ready`` is low one edge before that
+logic enters reset, and no transfer completes into it. ``tbl_ready`` follows
+the same rule. The index's copy leaves the top one register early, so its
+logic enters reset at the same edge as the top's own logic, one edge before
+the banks' logic. ``pready`` is masked by the
+output of the APB reset synchronizer, which falls as soon as ``presetn`` does,
+and the APB logic takes the reset one register later.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must be low for at least 16 ``clk`` cycles. We count the edges that
+the assertion needs to reach every register and to flush what is in flight
+between the levels, and we do not count on the synchronizer holding its output
+low after the pin rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``clk`` edges
+   * - Reset synchronizer (asserts without a clock edge)
+     - 0
+   * - Top reset pipeline to the banks
+     - 2
+   * - Bank pin register (the top's and the index's logic are one edge
+       ahead)
+     - 1
+   * - First reset edge of the banks' logic
+     - 1
+   * - Last credit pulses from a bank (its credit register and the top's pin
+       register) reach the top while it is still in reset
+     - 2
+   * - Total
+     - 6
+
+The remaining ten cycles of the minimum leave room for reset registers that
+placement may add on the long runs to the east banks, without a change to the
+contract.
+
+``presetn`` must be low for at least 4 ``pclk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``pclk`` edges
+   * - ``pready`` is masked at once, and the APB logic resets at the second
+       edge, one register behind the synchronizer
+     - 2
+   * - The ``clk``-side endpoint, reset through its own ``clk`` synchronizer,
+       drops its acknowledge within two ``clk`` cycles, and the ``pclk``-side
+       synchronizer of the acknowledge (two stages, no reset) flushes the old
+       value by the third edge
+     - 1
+   * - The APB logic loads the flushed acknowledge while still in reset
+     - 1
+   * - Total
+     - 4
+
+Four ``pclk`` cycles also hold the ``clk``-side endpoint in reset for about 40
+``clk`` cycles. That is longer than any command it has started takes to finish
+in the core (a read-and-clear returns in about 10), so no late answer reaches
+it after it leaves reset.
+
+One domain alone
+~~~~~~~~~~~~~~~~
+
+A reset of one domain leaves the other running. The ``clk``-side endpoint of
+the handshake is reset only by ``presetn``, synchronized to ``clk``, so it
+survives a core reset and decides whether a command completed. The outcomes
+below follow Interface, section "Resets and the APB handshake".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Phase
+     - State
+     - ``rst_n`` alone
+     - ``presetn`` alone
+   * - Request rising
+     - The command waits for the ``clk`` side or is being executed
+     - A command that arrives during the reset or the sweep completes with
+       ``pslverr`` and no effect (``STATUS`` reads normally). One that the
+       reset interrupts completes with ``pslverr`` and may have taken effect.
+     - The access ends on the APB side. The command may or may not take effect
+       and its result is discarded.
+   * - Acknowledge rising
+     - The result is formed and held
+     - The access completes with that result and response
+     - The result is discarded
+   * - Request falling
+     - The APB side has taken the result
+     - No effect, the acknowledge falls as usual
+     - Both endpoints are reset and nothing is pending
+   * - Acknowledge falling
+     - The ``clk`` side has dropped its acknowledge
+     - No effect. The next command gets ``pslverr`` until the sweep ends.
+     - Both endpoints are reset, and the next access starts once ``pready``
+       is back
+
+No port accepts a transfer into logic in reset. ``ready`` and ``tbl_ready``
+are low while the index is in reset or sweeping, ``credit_open`` keeps the
+index closed until every bank has swept, the top sends no update or
+read-and-clear before then, and ``pready`` is low while the APB logic is in
+reset.
+
+Floorplan
+---------
+
+The die is about 370 x 190 um in revision A, twice as wide as it is tall, and
+is fixed at RTL freeze. The top's core is the whole die, and the partitions sit
+2 um inside its edge with no row halo on that side, so the top's port buffers
+stand in that margin beside their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Size (um)
+     - Area (um²)
+   * - Die
+     - 0 to 370
+     - 0 to 190
+     - 370 x 190
+     - 70,300
+   * - ``u_index``
+     - 2 to 122
+     - 2 to 188
+     - 120 x 186
+     - 22,320
+   * - Spine
+     - 122 to 134
+     - 2 to 188
+     - 12 x 186
+     - 2,232
+   * - ``u_bank0`` (north-west)
+     - 134 to 245
+     - 101 to 188
+     - 111 x 87
+     - 9,657
+   * - ``u_bank1`` (north-east)
+     - 257 to 368
+     - 101 to 188
+     - 111 x 87
+     - 9,657
+   * - ``u_bank2`` (south-west, mirrored)
+     - 134 to 245
+     - 2 to 89
+     - 111 x 87
+     - 9,657
+   * - ``u_bank3`` (south-east, mirrored)
+     - 257 to 368
+     - 2 to 89
+     - 111 x 87
+     - 9,657
+   * - Row channel
+     - 134 to 368
+     - 89 to 101
+     - 234 x 12
+     - 2,808
+   * - Column channel
+     - 245 to 257
+     - 2 to 89, 101 to 188
+     - 12 x 174
+     - 2,088
+   * - Margin
+     - 2-um ring
+     -
+     -
+     - 2,224
+
+The figures are rounded. The floorplan script puts every partition origin on
+a 1.728-um grid in x, the least common multiple of the 0.054-um placement site
+and the 0.036, 0.048 and 0.064-um tracks of M3, M5 and M7, and on whole rows
+(0.270 um) in y. Bank ``k`` holds sub-banks 4k to 4k+3 when ``SUBBANKS`` is 4.
+
+Index partition
+~~~~~~~~~~~~~~~
+
+The index runs the full height on the west. It is cut into four horizontal
+stripes of about 46.5 um, pipeline 0 in the north, each with its input
+registers at its west pins. The four profile tables (33.25 x 46.8 um) form a
+2 x 2 block in the middle, back to back, about 66.5 um wide, with a channel of
+about 10 um between the two rows. The west pair faces west and serves
+pipelines 0 and 2, and the east pair faces east and serves pipelines 1 and 3.
+Descriptors cross to the east pair, and the west pair's slots reach the lane
+registers at the east edge, through the channels above, between and below the
+table rows. Every port towards the top is on the east edge.
+
+Bank partition
+~~~~~~~~~~~~~~
+
+Each bank's pins face the row channel, so the south row of banks is placed
+mirrored about the x axis. Each sub-bank takes a slice of a quarter of the
+width (about 28 um) from the pin edge to the far side. Its two counter
+memories (8.36 x 33.6 um) are stacked at the far end, with their pins facing
+the slice's logic, and its queue, sum and write registers sit between them and
+the pins.
+
+Channels
+~~~~~~~~
+
+All top logic sits in 12-um channels: the spine between the index and the west
+banks, the row channel between the bank rows, and the column channel between
+the bank columns. Each channel segment has an area budget of at most 60%.
+Channel rows are short, so tap cells are placed in every channel row by
+script. The table estimates the top's cells per segment, with a scan flop at
+0.36 um² (``SDFHx1``) and any other cell at 0.12 um² (an estimate).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 8 30 8 8 8 6
+
+   * - Segment
+     - Extent (um)
+     - Area (um²)
+     - Contents
+     - Flops
+     - Other cells
+     - Cell area (um²)
+     - Density
+   * - Spine north
+     - y 113 to 188
+     - 900
+     - Merge stages 0 and 1, reset synchronizers, start of the reset pipeline
+     - 160
+     - 500
+     - 118
+     - 13%
+   * - Junction
+     - spine, y 77 to 113
+     - 432
+     - Head register, sequencer, release and stall registers
+     - 300
+     - 1,000
+     - 229
+     - 53%
+   * - Spine south
+     - y 2 to 77
+     - 900
+     - Merge stages 2 and 3, APB, handshake, ``DROP`` counters, results
+     - 700
+     - 1,440
+     - 428
+     - 48%
+   * - Row channel west
+     - x 134 to 245
+     - 1,332
+     - Four skid entries, crossbar for banks 0 and 2
+     - 1,336
+     - 2,140
+     - 744
+     - 56%
+   * - Crossing
+     - x 245 to 257
+     - 144
+     - Skid read select, repeaters
+     - 0
+     - 300
+     - 36
+     - 25%
+   * - Column channel north
+     - y 101 to 188
+     - 1,044
+     - Four skid entries
+     - 1,120
+     - 600
+     - 480
+     - 46%
+   * - Column channel south
+     - y 2 to 89
+     - 1,044
+     - Four skid entries
+     - 1,120
+     - 600
+     - 480
+     - 46%
+   * - Row channel east
+     - x 257 to 368
+     - 1,332
+     - Crossbar for banks 1 and 3, sub-bank credits
+     - 264
+     - 1,690
+     - 299
+     - 22%
+   * - Margin
+     - 2-um ring
+     - 2,224
+     - Port buffers
+     - 0
+     - 430
+     - 52
+     - 2%
+   * - Spread
+     - all
+     - 7,128
+     - Clock tree, repeaters, hold buffers
+     - 0
+     - 1,300
+     - 156
+     - +2%
+   * - Total
+     -
+     -
+     -
+     - 5,000
+     - 10,000
+     - 3,022
+     -
+
+The crossbar registers sit in the row channel beside the bank they feed. The
+head register and the sequencer sit where the spine meets the row channel,
+and the skid storage takes the row channel west of the column channel and the
+column channel itself. Every channel is 12 um wide, which is the most allowed.
+
+Partition areas
+~~~~~~~~~~~~~~~
+
+The partition outlines are sized from the cell counts with a mean of 0.156 um²
+per placed cell (an estimate, with about one cell in seven a scan flop),
+including taps, buffers and clock tree. Utilization is cells plus memories
+over the core, without fill or decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bank
+     - Index, revision A
+     - Index, revision B
+   * - Cells (estimate)
+     - 19,000
+     - 20,000
+     - 20,000
+   * - Cell area at 0.156 um² (estimate)
+     - 2,964
+     - 3,120
+     - 3,120
+   * - Memories
+     - 8 x 280.9 = 2,247
+     - 4 x 1,556.1 = 6,224
+     - 6,224
+   * - Content (um²)
+     - 5,211
+     - 9,344
+     - 9,344
+   * - Target
+     - 54%
+     - 42%
+     - 48% at most
+   * - Area at the target (um²)
+     - 9,650
+     - 22,249
+     - 19,467
+   * - Outline (um)
+     - 111 x 87 = 9,657
+     - 120 x 186 = 22,320
+     - 111.36 x 186 = 20,713
+   * - Utilization of the outline
+     - 54.0%
+     - 41.9%
+     - 45.1%
+
+The index keeps its height in revision B, so its utilization there is revision
+A's times 120 / 111.36 = 1.078. At 42% in revision A that is 45.3%, and
+revision A may reach 44.5% before revision B passes 48%. The final figures come
+from the first synthesis and are recorded in the run records.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West
+     - ``pipe0_*`` to ``pipe3_*`` (344 pins), in pipeline order from north to
+       south, beside their stripes
+     - M4
+   * - North
+     - Clocks, resets, ``scan_en``, ``test_mode``, scan chains, within the
+       west 100 um
+     - M5
+   * - South
+     - APB (88 pins), within the west 100 um
+     - M5
+   * - East
+     - none
+     -
+
+The pin order is written by the team's pin script. Keeping the north and south
+pins within the west 100 um lets revision B keep them where they are.
+Partitions route on M1 to M5. The top routes signals on M1 to M7, and M8 and
+M9 carry power.
+
+Power
+-----
+
+The top carries power on M9 from bumps on a 40-um grid, and on M8 straps at
+most 10 um apart over the partitions, which drop onto the partitions' M5
+straps. A partition's grid stops at those M5 straps, which are its supply
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Power each (estimate)
+     - Count
+     - Total
+   * - ``fakeregfile_128x64``
+     - 1.2 mW
+     - 32
+     - 38.4 mW
+   * - ``fakeram7_64x256``
+     - 2.0 mW
+     - 4
+     - 8.0 mW
+
+The static drop is 3% per rail in total. A partition may use 0.8% in its own
+run, which is fed at the points where the top's M8 straps drop onto it, and
+the top 2.2%. A project script adds the two levels' drops at every partition
+position and checks the sum against 3%.
+
+The top's drop run must carry the whole block's current. Each partition
+instance is loaded with its own run's measured workload power, memories
+included, drawn at its M5 supply connections. The project's check fails if the
+power of either partition (index or bank) is missing or zero, because a top
+run without it would pass on its own cells' current alone.
+
+Revision B
+----------
+
+The east neighbor takes the east strip of the die, full height. The RTL and
+the banks' routed database are frozen. The banks move west by 8.640 um, the
+index is re-implemented 8.640 um narrower, and the top is re-implemented with
+its north, south and west pins where they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Die width
+     - 370 um
+     - 361.36 um
+   * - Index width
+     - 120 um
+     - 111.36 um
+   * - Bank columns start at (about)
+     - x 134 and 257
+     - x 125.36 and 248.36
+   * - Index utilization (estimate)
+     - 42%
+     - 45.3% (48% at most)
+   * - Strip given away
+     -
+     - 8.640 / 370 = 2.3% of the width (2% asked)
+
+The shift must keep every bank gate on the die's placement grid and every bank
+pin on the top's tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Pitch (um)
+     - 8.640 um
+     - 7.488 um
+   * - Placement site
+     - 0.054
+     - 160
+     - 138.67
+   * - M3 (and M1)
+     - 0.036
+     - 240
+     - 208
+   * - M5
+     - 0.048
+     - 180
+     - 156
+   * - M7
+     - 0.064
+     - 135
+     - 117
+
+The track pitches have a least common multiple of 0.576 um, and with the site
+it is 1.728 um. 8.640 um is 15 x 0.576 um and 5 x 1.728 um, the smallest step
+on every grid that frees at least 2% of the width (4 x 1.728 = 6.912 um is
+short of 7.4 um). An earlier figure of 7.488 um was on the tracks but left
+every bank gate 36 nm off the die's gate grid. The floorplan check verifies the
+bank origins against the site grid in both revisions.
+
+Scan
+----
+
+The design has full scan. Chains are stitched by location after placement, one
+clock domain and one level per chain, with the chain counts and their ports as
+given in Interface, section "Clocks and resets". The first stage of a
+synchronizer is never the last flop of a chain, so ``scan_out`` never comes
+from a flop whose capture can be metastable. The flops of ``ctr_rst_sync`` are
+not scanned, because ASAP7 has no scan flop with an asynchronous reset. Clock
+gates are ``ctr_icg`` cells (``ICGx1_ASAP7_75t_R``) with their test enable
+from ``scan_en``, so every gated clock runs during shift. The RTL ties
+``scan_out`` low, and the flow stitches the chains.
+
+Verification
+------------
+
+A transaction-level reference model predicts every counter, ``DROP`` value and
+APB result from the descriptors, profiles and commands. The self-checking
+testbench compares the design with it, and checks the cycle rules of this plan
+(latency, stall cost, payback and ``ready``) with its own monitors. Each case
+below is one run of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 50 38
+
+   * - Run
+     - Case
+     - Checked
+   * - workload
+     - Conflict-free traffic on all pipelines at full rate
+     - Prints ``FIGURE updates_per_kcycle`` and
+       ``FIGURE peak_updates_per_cycle``. Sustained rate at least 99% of the
+       peak, no gap in ``ready``, every counter. Gives the activity for
+       power.
+   * - conflict
+     - Groups with 2 to 4 updates on one sub-bank, under full rate
+     - Cycles at the head, one payback cycle per stall, counters
+   * - merge
+     - 2, 3 and 4 slots of one descriptor on one counter, lengths up to
+       16,383
+     - count x length bytes and count packets
+   * - drop
+     - Fields that wrap at 11 bits, limits past the pool, the examples above
+     - ``DROP`` counts, no counter touched
+   * - readclear
+     - ``RC_INDEX`` under traffic, on sub-banks with and without a waiting
+       lane, and an index of 2,048 or more
+     - No update lost or counted twice, ``pslverr`` out of range
+   * - profile
+     - Commits and fetches under full traffic
+     - Every descriptor uses the old or the new entry in full, ``ready`` low
+       one cycle per commit
+   * - reset_core
+     - ``rst_n`` alone at 16 cycles, in mid-traffic, in each handshake phase,
+       from a random state, with an access in the first cycle after
+     - No transfer into logic in reset, APB outcomes per phase
+   * - reset_apb
+     - ``presetn`` alone at 4 cycles, the same cases
+     - ``pready``, APB outcomes per phase
+   * - reset_both
+     - Both resets together and overlapping, at their minimum lengths, at
+       several clock offsets
+     - As above
+   * - apb
+     - Every register, write-only reads, read-only writes, unlisted offsets,
+       ``pstrb`` on the staging words
+     - Data and ``pslverr``
+   * - random
+     - Long random traffic with profiles, conflicts, drops and APB commands
+     - Everything against the model
+
+The project's own scripts cover the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+   * - Latency
+     - Cycles from transfer to counter write, by a white-box monitor. 10 from
+       an empty queue, and 10 in full-rate conflict-free traffic after a
+       conflict and a read-and-clear once their stalls are repaid (limit 11).
+   * - Scan shift
+     - A pattern shifted through every chain of every level's netlist
+   * - Four-state
+     - An Icarus run from an unknown state, in which no control output may be
+       unknown after reset
+   * - Flat timing
+     - All levels' final netlists and parasitics in one timing run
+   * - Summed IR drop
+     - Partition drop plus top drop at every partition position, at most 3%,
+       failing when a partition's power is missing or zero
+   * - Floorplan figures
+     - Utilization, channel widths and segment densities, pin sides, memory
+       orientation, chains, routing layers, bank origins on the grid in both
+       revisions
+
+None of these has run yet. Results go in the run records.
