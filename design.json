@@ -20,7 +20,7 @@
     "rtl/ctr_sched.sv",
     "rtl/ctr_reset.sv",
     "rtl/ctr_apb.sv",
-    "rtl/ctr_apb_cdc.sv",
+    "rtl/ctr_drop.sv",
     "rtl/ctr_core_cmd.sv",
     "rtl/ctr_pool.sv"
   ],

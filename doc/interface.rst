@@ -162,8 +162,8 @@ APB port
 The APB4 slave runs on ``pclk``. ``pprot`` is ignored. ``pstrb`` selects
 bytes for writes to the staging registers, and is ignored by the other
 registers. Registers in the ``clk`` domain are reached through a four-phase
-handshake, so such an access takes about 8 ``pclk`` cycles, with ``pready``
-low meanwhile. The other registers answer in the first access cycle.
+handshake, so such an access takes about 5 ``pclk`` cycles including the
+setup cycle, with ``pready`` low meanwhile, and back-to-back accesses about 8. The other registers answer in the first access cycle.
 
 .. list-table::
    :header-rows: 1
@@ -268,8 +268,10 @@ state is reset only by ``presetn``, so it survives a core reset.
   may or may not take effect in the ``clk`` domain, and its result is
   discarded.
 
-``pready`` is low throughout ``presetn`` and for the first edge after it, so
-no access completes into APB logic that is still in reset.
+``pready`` is low throughout ``presetn`` (it is masked by the synchronized
+reset at once) and for the first edge after it, so no access completes into
+APB logic that is still in reset. An access with ``pslverr`` returns 0 on
+``prdata``.
 
 Partition ports
 ---------------
