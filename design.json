@@ -41,9 +41,9 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/ctr_model_pkg.sv",
-  "macros": ["fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": ["fakeregfile_128x64", "fakeram7_64x256", "ctr_bank", "ctr_index"],
   "platform": "asap7",
-  "flow": {"config": "flow/ctr_pool.mk", "sdc": ["constraints/ctr_pool.func.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/ctr_pool.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -1,0 +1,118 @@
+# Counter pool engine: synthesis, physical stages and partition views
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS ?= 8
+CLOCK_PS ?= 1000
+# ABC's area script maps for delay too, but left 36% SLVT in the bank, above the bound of 35%.
+ABC_SCRIPT ?= speed
+
+RUNS := ctr_bank ctr_index-a ctr_index-b ctr_pool-a ctr_pool-b
+LEVELS := ctr_bank ctr_index ctr_pool
+STAGES := floorplan pdn place
+
+level = $(firstword $(subst -, ,$(1)))
+rev = $(word 2,$(subst -, ,$(1)))
+
+.PHONY: all synth floorplan pdn place views FORCE
+all: place
+synth: $(foreach run,$(RUNS),build/$(run)/1_synth.v)
+floorplan: $(foreach run,$(RUNS),build/$(run)/2_floorplan.odb)
+pdn: $(foreach run,$(RUNS),build/$(run)/3_pdn.odb)
+place: $(foreach run,$(RUNS),build/$(run)/4_place.odb)
+FORCE:
+
+# Content stamps
+# A stamp holds a hash of its settings and of its inputs' contents, and is rewritten only when that
+# hash changes. Stages depend on stamps and not on their inputs' dates, because the build folder can
+# come back from an earlier session while the checkout is laid anew.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.new || { rm -f $@.new; exit 1; }
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Synthesis, once a level
+rtl_files = $(shell jq -r '.files[]' $(1))
+ctr_bank_RTL := $(call rtl_files,designs/ctr_bank.json)
+ctr_index_RTL := $(call rtl_files,designs/ctr_index.json)
+ctr_pool_RTL := $(call rtl_files,design.json)
+ctr_pool_BLACKBOXES := ctr_bank ctr_index
+
+define synth_rules
+build/$(1)/.synth.stamp: flow/synth.tcl $$($(1)_RTL) FORCE
+	$$(call stamp,$(1) $$($(1)_BLACKBOXES) $(CLOCK_PS) $(ABC_SCRIPT) $$($(1)_RTL),flow/synth.tcl $$($(1)_RTL))
+
+build/$(1)/1_synth.v: build/$(1)/.synth.stamp
+	LEVEL=$(1) BUILD=build/$(1) BLACKBOXES="$$($(1)_BLACKBOXES)" CLOCK_PS=$(CLOCK_PS) ABC_SCRIPT=$(ABC_SCRIPT) \
+	RTL_FILES="$$($(1)_RTL)" yosys -c flow/synth.tcl -l build/$(1)/synth.log > /dev/null
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# A revision's netlist is its level's, copied only when it differs
+define copy_rules
+build/$(1)/1_synth.v: build/$(2)/1_synth.v
+	@mkdir -p $$(@D)
+	cmp -s $$< $$@ || cp $$< $$@
+endef
+$(foreach run,$(filter %-a %-b,$(RUNS)),$(eval $(call copy_rules,$(run),$(call level,$(run)))))
+
+# Physical stages
+# Every stage also reads the shared scripts, the level's own files and its functional constraints.
+# The top reads the partitions' views as well.
+STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
+SHARED_SCRIPTS := $(filter-out $(STAGE_SCRIPTS) flow/synth.tcl flow/abstract.tcl,$(wildcard flow/*.tcl flow/*.py))
+views = build/$(1)/$(2).lef build/$(1)/$(2)_slow.lib build/$(1)/$(2)_fast.lib build/$(1)/$(2)_typical.lib
+
+define stage_rules
+build/$(1)/.$(2).stamp: flow/$(2).tcl $$($(1)_INPUTS) build/$(1)/$(3) FORCE
+	$$(call stamp,$$($(1)_ENV),flow/$(2).tcl $$($(1)_INPUTS) build/$(1)/$(3))
+
+build/$(1)/$(4): build/$(1)/.$(2).stamp
+	$$($(1)_ENV) openroad -exit -no_init -threads $(THREADS) flow/$(2).tcl 2>&1 | tee build/$(1)/$(basename $(4)).log
+endef
+
+define run_rules
+$(1)_ENV := LEVEL=$(2) REV=$(3) BUILD=build/$(1) MODE_SDC=constraints/$(2).func.sdc THREADS=$(THREADS)
+$(1)_INPUTS := $(SHARED_SCRIPTS) $(wildcard flow/$(2)/*) constraints/$(2).func.sdc \
+  $(if $(filter ctr_pool,$(2)),$(call views,ctr_bank,ctr_bank) $(call views,ctr_index-$(3),ctr_index))
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-pdn: build/$(1)/3_pdn.odb
+$(1)-place: build/$(1)/4_place.odb
+
+$(call stage_rules,$(1),floorplan,1_synth.v,2_floorplan.odb)
+$(call stage_rules,$(1),pdn,2_floorplan.odb,3_pdn.odb)
+$(call stage_rules,$(1),place,3_pdn.odb,4_place.odb)
+endef
+$(foreach run,$(RUNS),$(eval $(call run_rules,$(run),$(call level,$(run)),$(call rev,$(run)))))
+
+# Partition views for the top, from each partition's latest database (placement at the least)
+# Each view is written in a session of its own, with one corner loaded.
+PARTITIONS := ctr_bank ctr_index-a ctr_index-b
+latest = $(lastword $(sort build/$(1)/4_place.odb $(wildcard build/$(1)/[4-9]_*.odb)))
+
+define view_rules
+$(1)_VIEW_ENV := LEVEL=$(2) REV=$(3) BUILD=build/$(1) MODE_SDC=constraints/$(2).func.sdc \
+  ABSTRACT_DB=$(call latest,$(1))
+
+build/$(1)/.views.stamp: flow/abstract.tcl $(SHARED_SCRIPTS) constraints/$(2).func.sdc $(call latest,$(1)) FORCE
+	$$(call stamp,$$($(1)_VIEW_ENV),flow/abstract.tcl $(SHARED_SCRIPTS) constraints/$(2).func.sdc $(call latest,$(1)))
+
+build/$(1)/$(2).lef: build/$(1)/.views.stamp
+	$$($(1)_VIEW_ENV) VIEW=lef CORNERS=slow openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl 2>&1 | tee build/$(1)/view_lef.log
+
+build/$(1)/$(2)_%.lib: build/$(1)/.views.stamp
+	$$($(1)_VIEW_ENV) VIEW=$$* CORNERS=$$* openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl 2>&1 | tee build/$(1)/view_$$*.log
+
+.PHONY: $(1)-views
+$(1)-views: $(call views,$(1),$(2))
+views: $(1)-views
+endef
+$(foreach run,$(PARTITIONS),$(eval $(call view_rules,$(run),$(call level,$(run)),$(call rev,$(run)))))

@@ -1,0 +1,53 @@
+{
+  "top": "ctr_index",
+  "files": [
+    "rtl/ctr_pkg.sv",
+    "rtl/ctr_icg.sv",
+    "rtl/ctr_prof_mem.sv",
+    "rtl/ctr_index_credit.sv",
+    "rtl/ctr_index_staging.sv",
+    "rtl/ctr_index_pipe.sv",
+    "rtl/ctr_index.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ctr_pool_tb",
+    "files": [
+      "rtl/ctr_sync.sv",
+      "rtl/ctr_rst_sync.sv",
+      "rtl/ctr_cnt_mem.sv",
+      "rtl/ctr_upd_queue.sv",
+      "rtl/ctr_subbank.sv",
+      "rtl/ctr_bank.sv",
+      "rtl/ctr_merge.sv",
+      "rtl/ctr_skid.sv",
+      "rtl/ctr_head.sv",
+      "rtl/ctr_sched.sv",
+      "rtl/ctr_reset.sv",
+      "rtl/ctr_apb.sv",
+      "rtl/ctr_drop.sv",
+      "rtl/ctr_core_cmd.sv",
+      "rtl/ctr_pool.sv",
+      "tb/macros/fakeregfile_128x64.sv",
+      "tb/macros/fakeram7_64x256.sv",
+      "model/ctr_model_pkg.sv",
+      "tb/ctr_pool_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_index",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/ctr_model_pkg.sv",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/ctr_index.func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

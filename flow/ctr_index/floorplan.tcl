@@ -1,0 +1,95 @@
+# Profile tables
+#
+# The four tables form a 2 x 2 block in the middle, back to back. The west pair faces
+# west and serves pipelines 0 and 2, the east pair faces east and serves 1 and 3. Equal
+# channels above, between and below the two rows carry the descriptors that cross to
+# the east pair and the west pair's slots on their way to the east edge. Each table's
+# read data pins (the low 12.3 um of its pin edge) face its own pipeline's stripe.
+set table_master fakeram7_64x256
+set table_halo_pins 1.080
+set table_halo 0.540
+set tap_step 40
+
+set master [[ord::get_db] findMaster $table_master]
+set table_width [microns [$master getWidth]]
+set table_height [microns [$master getHeight]]
+set channel [expr {($index_height - 2 * $table_height) / 3}]
+set block_x [snap [expr {($index_width - 2 * $table_width) / 2}] 0.054]
+set north_y [snap [expr {2 * $channel + $table_height}] 0.270]
+set south_y [snap $channel 0.270]
+
+# pipeline: column, row, orientation
+set table_spots {
+  0 west north MX
+  1 east north MY
+  2 west south MX
+  3 east south MY
+}
+
+set row_keepouts {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] != $table_master} {
+    continue
+  }
+  if {![regexp {pipe([0-3])} [$inst getName] -> pipe]} {
+    error "cannot tell the pipeline of [$inst getName]"
+  }
+  lassign [lrange $table_spots [expr {$pipe * 4 + 1}] [expr {$pipe * 4 + 3}]] column row orient
+  set x [expr {$column == "west" ? $block_x : $block_x + $table_width}]
+  set y [expr {$row == "north" ? $north_y : $south_y}]
+  place_block [$inst getName] $x $y $orient
+  set box [block_box $inst]
+  if {$column == "west"} {
+    lappend row_keepouts [grow_box $box $table_halo_pins $table_halo 0 $table_halo]
+  } else {
+    lappend row_keepouts [grow_box $box 0 $table_halo $table_halo_pins $table_halo]
+  }
+  puts "table [$inst getName] at [lrange $box 0 1] $orient"
+}
+cut_rows_around $row_keepouts 1.0
+
+# Pins
+#
+# Pipeline pins on the west edge on M4, in the shared order. Each pipeline's lanes leave
+# on the east edge beside its stripe, and the credit and table ports in the middle of
+# that edge. Clock, reset and scan pins are on the north edge, on M5 clear of the straps.
+source flow/pipe_pins.tcl
+source flow/partition_grid.tcl
+place_edge_pins west M4 [pipe_pin_spots $index_height 0.012]
+
+set stripe [expr {$index_height / 4.0}]
+set shared [concat lane_group credit_release\[0\] credit_release\[1\] credit_stall credit_open \
+  tbl_valid tbl_ready [bus_bits tbl_op 2] [bus_bits tbl_word 3] [bus_bits tbl_strb 4] \
+  [bus_bits tbl_wdata 32] [bus_bits tbl_pipe 2] [bus_bits tbl_entry 6] tbl_done \
+  [bus_bits tbl_rdata 32] swept]
+set east_spots {}
+for {set pipe 0} {$pipe < 4} {incr pipe} {
+  set names {}
+  for {set slot 0} {$slot < 4} {incr slot} {
+    set lane [expr {4 * $pipe + $slot}]
+    lappend names "lane_valid\[$lane\]" "lane_drop\[$lane\]"
+    for {set bit 0} {$bit < 11} {incr bit} {
+      lappend names "lane_index\[[expr {11 * $lane + $bit}]\]"
+    }
+  }
+  for {set bit 0} {$bit < 14} {incr bit} {
+    lappend names "lane_len\[[expr {14 * $pipe + $bit}]\]"
+  }
+  set top [expr {$index_height - $pipe * $stripe - 1.0}]
+  set bottom [expr {$index_height - ($pipe + 1) * $stripe + 1.0}]
+  # pipelines 1 and 2 leave room at the middle for the shared ports
+  if {$pipe == 1} {
+    set bottom [expr {$bottom + 8.0}]
+  } elseif {$pipe == 2} {
+    set top [expr {$top - 8.0}]
+  }
+  set east_spots [concat $east_spots [spread_on_tracks [lreverse $names] $bottom $top 0.012 0.048 {}]]
+}
+set middle [expr {$index_height / 2}]
+set east_spots [concat $east_spots [spread_on_tracks $shared [expr {$middle - 8.0}] [expr {$middle + 8.0}] 0.012 0.048 {}]]
+place_edge_pins east M4 $east_spots
+
+set north [concat clk rst_n scan_en test_mode [bus_bits scan_in 2] [bus_bits scan_out 2]]
+set center [expr {$index_width / 2}]
+place_edge_pins north M5 [spread_on_tracks $north [expr {$center - 3.0}] [expr {$center + 3.0}] 0.012 0.048 \
+  [strap_spans $index_width]]

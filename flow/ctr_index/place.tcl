@@ -1,0 +1,1 @@
+set place_density 0.60
