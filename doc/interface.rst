@@ -46,8 +46,13 @@ Both clocks must run while their resets are low, because the datapath
 registers use synchronous reset. Both resets are released through
 synchronizers, so the first edge at which logic leaves reset is two to three
 edges of its own clock after the release.
-While ``rst_n`` is low, or until the clear sweep that follows it has ended,
-every ``pipeN_ready`` is low. A reset of one domain alone leaves the other
+Every ``pipeN_ready`` is a register with a synchronous reset, so it falls at
+the second rising edge of ``clk`` after ``rst_n`` falls (one edge in the
+reset synchronizer, one in the reset register of the index partition). From
+then on, and until the clear sweep that follows the reset has ended, every
+``pipeN_ready`` is low. A descriptor that transfers at the first or second
+edge after ``rst_n`` falls is discarded, like every counter, because the
+logic behind the port enters reset one edge after ``ready`` does. A reset of one domain alone leaves the other
 domain running. The details of each phase of the clock-crossing handshake are
 given under `Resets and the APB handshake`_.
 
