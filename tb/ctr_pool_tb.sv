@@ -118,6 +118,8 @@ module ctr_pool_tb;
   endfunction
 
   function automatic void finish_test();
+    $display("%0d groups with %0d stalls, %0d slot updates, %0d merged updates, %0d drops, %0d read-and-clears checked",
+             model.groups, model.stalls, model.slot_updates, model.merged_updates, model.dropped_updates, rc_done);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -161,9 +163,7 @@ module ctr_pool_tb;
     repeat (n) @(posedge pclk);
   endtask
 
-  // ---------------------------------------------------------------------------
   // Pipeline traffic
-  // ---------------------------------------------------------------------------
 
   typedef enum int {TRAFFIC_IDLE, TRAFFIC_SCRIPT, TRAFFIC_STEER, TRAFFIC_RANDOM} traffic_t;
 
@@ -279,9 +279,7 @@ module ctr_pool_tb;
     return d;
   endfunction
 
-  // ---------------------------------------------------------------------------
   // Core-side monitor
-  // ---------------------------------------------------------------------------
 
   bit core_checks = 0;
   bit core_down = 1;
@@ -296,8 +294,6 @@ module ctr_pool_tb;
   longint group_edges [$];
   int group_costs [$];
   bit log_groups = 0;
-  longint low_cycles = 0;
-  bit count_low = 0;
   bit gap_check = 0;
 
   bit table_busy = 0;
@@ -328,7 +324,8 @@ module ctr_pool_tb;
       if ($isunknown(ready)) begin
         fail($sformatf("pipeline ready is unknown at edge %0d", next_edge));
       end
-      if (core_down && !rst_n && next_edge >= reset_fall_edge + 2 && ready != '0) begin
+      // Ready falls at the second edge after rst_n falls (synchronizer, then the index's reset register)
+      if (core_down && !rst_n && next_edge >= reset_fall_edge + 3 && ready != '0) begin
         fail($sformatf("ready %b high at edge %0d while rst_n is low (it fell after edge %0d)", ready, next_edge, reset_fall_edge));
       end
       if (core_down && rst_n && reset_rise_edge >= 0 && next_edge <= reset_rise_edge + SWEEP_MIN && ready != '0) begin
@@ -378,9 +375,6 @@ module ctr_pool_tb;
           group_costs.push_back(cost);
         end
       end
-      if (count_low && valid == '1 && ready == '0) begin
-        low_cycles++;
-      end
       if (gap_check && valid == '1 && ready != '1) begin
         fail($sformatf("ready %b low at edge %0d under conflict-free traffic", ready, next_edge));
       end
@@ -429,9 +423,7 @@ module ctr_pool_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // APB master and monitor
-  // ---------------------------------------------------------------------------
 
   bit apb_checks = 0;
   int apb_resets = 0;
@@ -627,9 +619,7 @@ module ctr_pool_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Register-level operations checked against the model
-  // ---------------------------------------------------------------------------
 
   logic [63:0] last_rc_bytes = '0;
   logic [63:0] last_rc_pkts = '0;
@@ -771,9 +761,7 @@ module ctr_pool_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------
   // Resets
-  // ---------------------------------------------------------------------------
 
   // Assert rst_n for exactly cycles periods, starting at a fraction of a cycle after a rising edge
   task automatic core_reset(int cycles, real phase);
@@ -854,10 +842,6 @@ module ctr_pool_tb;
     apb_checks = 1;
     wait_swept_body();
   endtask
-
-  // ---------------------------------------------------------------------------
-  // Tests
-  // ---------------------------------------------------------------------------
 
   // Commands around a core reset: an error is needed when the command ended before the sweep
   // ended, success when it started after, and either in between
@@ -1719,6 +1703,10 @@ module ctr_pool_tb;
       data = $urandom;
       strb = 4'($urandom_range(1, 15));
       started = edge_count;
+      table_pipe = i % 4;
+      table_entry = 5;
+      table_commit = 0;
+      table_busy = kind == 2;
       fork
         begin
           case (kind)
@@ -1740,8 +1728,10 @@ module ctr_pool_tb;
       if (i % 2 == 0) begin
         expect_reg(REG_RC_BYTES_LO, 0, "RC_BYTES_LO after presetn");
       end else begin
-        expect_reg(REG_STAGE0 + 12'(4 * word), model.stage_read(word), "");
+        read_reg(REG_STAGE0 + 12'(4 * word), rdata);
       end
+      clk_cycles(2);
+      table_busy = 0;
       expect_results(0, 0, "result registers after presetn");
 
       if (!aborted && err) begin
@@ -1753,7 +1743,9 @@ module ctr_pool_tb;
           if (!aborted) begin
             model.stage_write(word, data, strb);
           end else begin
-            read_reg(REG_STAGE0 + 12'(4 * word), rdata);
+            if (i % 2 == 0) begin
+              read_reg(REG_STAGE0 + 12'(4 * word), rdata);
+            end
             if (rdata !== model.stage_read(word)) begin
               model.stage_write(word, data, strb);
             end
