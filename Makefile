@@ -116,3 +116,8 @@ $(1)-views: $(call views,$(1),$(2))
 views: $(1)-views
 endef
 $(foreach run,$(PARTITIONS),$(eval $(call view_rules,$(run),$(call level,$(run)),$(call rev,$(run)))))
+
+# Checks of every landing (the README's test command)
+.PHONY: ci
+ci:
+	bash scripts/ci.sh

@@ -376,6 +376,61 @@ if {$level eq "ctr_pool"} {
   verdict [expr {[llength $over] == 0}] channels/budget [format "worst segment %.1f%%, limit %.0f%%%s" $worst $channel_budget [expr {[llength $over] ? ": $over" : ""}]]
 }
 
+# Legal placement, macros inside the core, and every supply net in one piece
+set legal [expr {![catch {check_placement} message]}]
+verdict $legal placement/legal [expr {$legal ? "check_placement clean" : $message}]
+
+# Macros (memories, and partitions at the top) inside the die, on the manufacturing grid, apart
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set illegal {}
+set grid [expr {round(0.001 * $dbu)}]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    lappend illegal "[$inst getName] outside the die"
+  }
+  if {[$box xMin] % $grid || [$box yMin] % $grid} {
+    lappend illegal "[$inst getName] off the grid"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED PLACED COVER}} {
+    lappend illegal "[$inst getName] not placed"
+  }
+  foreach other $macros {
+    if {[$other getName] <= [$inst getName]} {
+      continue
+    }
+    set obox [$other getBBox]
+    if {[$obox xMax] > [$box xMin] && [$obox xMin] < [$box xMax] && [$obox yMax] > [$box yMin] && [$obox yMin] < [$box yMax]} {
+      lappend illegal "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+if {[llength $macros]} {
+  verdict [expr {[llength $illegal] == 0}] macros/legal "[llength $macros] macros inside the die, on the grid and apart[expr {[llength $illegal] ? ": [lrange $illegal 0 4]" : ""}]"
+}
+
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  set whole [expr {![catch {check_power_grid -net [$net getName]} message]}]
+  verdict $whole supply/[$net getName] [expr {$whole ? "connected, [llength [$net getITerms]] pins" : $message}]
+}
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+verdict [expr {[llength $floating] == 0}] supply/pins "supply pins on no net: [llength $floating] [lrange $floating 0 3]"
+
 # Scan chains: every scan flop on a chain from scan_in[k] to scan_out[k], one clock domain a chain
 proc clock_root {inst} {
   set iterm [$inst findITerm CLK]
