@@ -1,0 +1,66 @@
+First bench pass and mutants
+============================
+
+The bench was written from the specification at the same time as the RTL.
+Its first full run (``signoff run signoff/ctr_pool.toml --only design,bench``,
+RTL of commit ``91eba21``) passed ten of twelve runs.
+
+Failure
+-------
+
+``core_reset`` and ``both_resets`` failed the same way::
+
+    BENCH FAIL core_reset: ready 1111 high at edge 1514 while rst_n is low (it fell after edge 1512)
+
+The bench expected every ``ready`` low from the first edge after ``rst_n``
+fell, as Interface then said. In the design ``rst_n`` is asserted
+asynchronously through ``ctr_rst_sync``, the index's reset register takes it
+at the next edge, and the ``ready`` registers, which have a synchronous
+reset, clear at the edge after that. The logic behind the ports enters reset
+one edge later still, so no transfer completes into logic in reset, which is
+the requirement. Clearing ``ready`` earlier would need it to leave a gate
+rather than a register.
+
+Fix
+---
+
+Interface now states that ``ready`` falls at the second edge after ``rst_n``
+falls and that descriptors taken at the first two edges are discarded with
+the counters. The bench checks that edge exactly.
+
+After the fix (commit ``e026c90``) all twelve runs pass in 54 s of sign-off
+time, 3.7 s of simulation. Figures of the workload run:
+``bench_updates_per_kcycle`` 16,000 and ``bench_peak_updates_per_cycle`` 16,
+so the sustained rate is 100% of the peak against the goal of 99%.
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/ctr_pool.toml --only mutants,coverage`` on the same
+commit: lines 98.5%, branches 97.5%, mutants caught 90% of all and 95% in
+control logic (bars 85% and 70%). Ten mutants were set aside by signoff's
+rule for idle memory pins. Four survived:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no bench run catches it
+   * - 9 and 32, ``ctr_upd_queue`` occupancy count
+     - The count matters only with two or more updates queued in a sub-bank.
+       The top sends an update only with a credit and takes the read-and-clear
+       slot from its own send slot, so in the engine as built the queue never
+       holds more than one update, and no stimulus at the ports reaches this
+       logic. The bank's own scratch bench, which is not part of the
+       project, filled the queue.
+   * - 27, bit 46 of the read-and-clear packet result stuck at 0
+     - Reaching 2^46 packets needs about 2^46 / 16 cycles of traffic. This is
+       the long-counter case that the bars allow for.
+   * - 103, ``ctr_core_cmd`` start while a read-and-clear is still active
+     - A new command can start only after ``presetn`` has interrupted the APB
+       side of a read-and-clear, and the bank answers within about ten clk
+       cycles, one pclk cycle, while ``presetn`` lasts at least four. The
+       window is not reachable from the ports at the specified reset length.
+
+These are listed as known weaknesses of the bench. The design was not changed
+to remove them.
