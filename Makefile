@@ -13,7 +13,7 @@ ABC_SCRIPT ?= speed
 
 RUNS := ctr_bank ctr_index-a ctr_index-b ctr_pool-a ctr_pool-b
 LEVELS := ctr_bank ctr_index ctr_pool
-STAGES := floorplan pdn place
+STAGES := floorplan pdn place cts route eco finish
 
 level = $(firstword $(subst -, ,$(1)))
 rev = $(word 2,$(subst -, ,$(1)))
@@ -65,12 +65,13 @@ $(foreach run,$(filter %-a %-b,$(RUNS)),$(eval $(call copy_rules,$(run),$(call l
 # Every stage also reads the shared scripts, the level's own files and its functional constraints.
 # The top reads the partitions' views as well.
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
-SHARED_SCRIPTS := $(filter-out $(STAGE_SCRIPTS) flow/synth.tcl flow/abstract.tcl,$(wildcard flow/*.tcl flow/*.py))
+BACKEND_SCRIPTS := flow/route_util.tcl
+SHARED_SCRIPTS := $(filter-out $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS) flow/synth.tcl flow/abstract.tcl,$(wildcard flow/*.tcl flow/*.py))
 views = build/$(1)/$(2).lef build/$(1)/$(2)_slow.lib build/$(1)/$(2)_fast.lib build/$(1)/$(2)_typical.lib
 
 define stage_rules
-build/$(1)/.$(2).stamp: flow/$(2).tcl $$($(1)_INPUTS) build/$(1)/$(3) FORCE
-	$$(call stamp,$$($(1)_ENV),flow/$(2).tcl $$($(1)_INPUTS) build/$(1)/$(3))
+build/$(1)/.$(2).stamp: flow/$(2).tcl $$($(1)_INPUTS) $(5) build/$(1)/$(3) FORCE
+	$$(call stamp,$$($(1)_ENV),flow/$(2).tcl $$($(1)_INPUTS) $(5) build/$(1)/$(3))
 
 build/$(1)/$(4): build/$(1)/.$(2).stamp
 	$$($(1)_ENV) openroad -exit -no_init -threads $(THREADS) flow/$(2).tcl 2>&1 | tee build/$(1)/$(basename $(4)).log
@@ -92,6 +93,26 @@ $(call stage_rules,$(1),pdn,2_floorplan.odb,3_pdn.odb)
 $(call stage_rules,$(1),place,3_pdn.odb,4_place.odb)
 endef
 $(foreach run,$(RUNS),$(eval $(call run_rules,$(run),$(call level,$(run)),$(call rev,$(run)))))
+
+# Clock tree, routing and the final layout
+# The ECO stage runs only with ECO=1, and the final stage then reads its database.
+export ECO ?= 0
+routed_db = $(if $(filter 1,$(ECO)),6_eco.odb,6_route.odb)
+
+define backend_rules
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-finish
+$(1)-cts: build/$(1)/5_cts.odb
+$(1)-route: build/$(1)/6_route.odb
+$(1)-eco: build/$(1)/6_eco.odb
+$(1)-finish: build/$(1)/6_final.odb build/$(1)/6_final.gds
+
+$(call stage_rules,$(1),cts,4_place.odb,5_cts.odb,$(BACKEND_SCRIPTS))
+$(call stage_rules,$(1),route,5_cts.odb,6_route.odb,$(BACKEND_SCRIPTS))
+$(call stage_rules,$(1),eco,6_route.odb,6_eco.odb,$(BACKEND_SCRIPTS))
+$(call stage_rules,$(1),finish,$(routed_db),6_final.odb,$(BACKEND_SCRIPTS))
+build/$(1)/6_final.gds: build/$(1)/6_final.odb
+endef
+$(foreach run,$(RUNS),$(eval $(call backend_rules,$(run))))
 
 # Partition views for the top, from each partition's latest database (placement at the least)
 # Each view is written in a session of its own, with one corner loaded.
@@ -121,3 +142,12 @@ $(foreach run,$(PARTITIONS),$(eval $(call view_rules,$(run),$(call level,$(run))
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Project checks that signoff does not make
+.PHONY: check-latency check-xprop check-scan-%
+check-latency:
+	bash scripts/latency/run.sh
+check-xprop:
+	bash scripts/xprop/run.sh
+check-scan-%:
+	bash scripts/scan_shift/run.sh $*

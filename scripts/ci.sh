@@ -60,6 +60,9 @@ step flow_bank_to_placement wait $flow
 step early_bank signoff run signoff/ctr_bank.toml --early build/ctr_bank/4_place.odb --out "$out/bank_early"
 step early_index signoff run signoff/ctr_index.toml --early build/ctr_index-a/1_synth.v --out "$out/index_early"
 step early_top signoff run signoff/ctr_pool.toml --early build/ctr_pool-a/1_synth.v --out "$out/pool_early"
+step latency bash scripts/latency/run.sh
+step latency_bad_input bash scripts/latency/run.sh --bad
+step scan_shift_bank bash scripts/scan_shift/run.sh ctr_bank
 step floorplan_bank floorplan_check ctr_bank "" build/ctr_bank/4_place.odb
 step_fails floorplan_bad_input "FAIL  pins/all" floorplan_check ctr_bank "" build/ctr_bank/4_place.odb tests/cases/floorplan_bad_pin.tcl
 
