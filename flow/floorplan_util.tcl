@@ -339,3 +339,42 @@ proc adopt_into_regions {} {
   }
   puts "adopt_into_regions: $count cells"
 }
+
+# Sorts cells into groups: a group takes the registers and macros whose names start with
+# its prefixes, and the logic that feeds them and no other group. Returns a dict of
+# group name to instances.
+proc cone_groups {groups levels} {
+  set owner [dict create]
+  foreach {group prefixes} $groups {
+    set inputs {}
+    set sinks [instances_named $prefixes]
+    foreach inst $sinks {
+      set master [$inst getMaster]
+      if {![$master isSequential] && [$master getType] != "BLOCK"} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+    }
+    foreach inst [concat $sinks [fanin_logic $inputs $levels]] {
+      if {[$inst getGroup] != "NULL" || [[$inst getMaster] getType] == "BLOCK" || [$inst isFixed]} {
+        continue
+      }
+      if {[dict exists $owner $inst] && [dict get $owner $inst] != $group} {
+        dict set owner $inst {}
+      } else {
+        dict set owner $inst $group
+      }
+    }
+  }
+  set members [dict create]
+  dict for {inst group} $owner {
+    if {$group != {}} {
+      dict lappend members $group $inst
+    }
+  }
+  return $members
+}

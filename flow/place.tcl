@@ -15,6 +15,9 @@ place_port_buffers
 # Level guides: regions, blockages, settings
 set place_density 0.60
 set max_layer M5
+set max_utilization 80
+set long_wires {}
+set port_buffers_fixed 1
 # Timing-driven placement weights critical nets but keeps none of its trial buffers,
 # which would join no placement region and stall the placer.
 set timing_driven {-timing_driven -keep_resize_below_overflow 0}
@@ -27,10 +30,19 @@ report_timing_summary "after global placement"
 # Scan chains, ahead of repair so that long chain nets are buffered too
 source flow/scan_stitch.tcl
 
+# Where repair may size the port buffers up, the legalizer may move them again, a little.
+if {!$port_buffers_fixed} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[cell_kind $inst] == "port_buffer"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # Repair at the slow corner
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+repair_design -slew_margin 10 -cap_margin 10 {*}$long_wires -max_utilization $max_utilization
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $max_utilization
 report_timing_summary "after repair"
 
 # Legal placement

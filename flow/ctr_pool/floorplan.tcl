@@ -1,0 +1,49 @@
+# Partitions
+#
+# Banks 0 and 1 form the north row, 2 and 3 the south row, west to east. The north row
+# keeps its pins on its south edge, and the south row is mirrored (MX), so every bank
+# faces the row channel. Rows keep a 0.54 um halo from the partitions on the channel
+# sides only, so the margin rows along the die edge hold the port buffers.
+set partition_halo 0.540
+set tap_step 40
+
+set partitions [list \
+  u_index $index_x $margin R0 \
+  u_bank0 $bank_west_x $bank_north_y R0 \
+  u_bank1 $bank_east_x $bank_north_y R0 \
+  u_bank2 $bank_west_x $bank_south_y MX \
+  u_bank3 $bank_east_x $bank_south_y MX]
+
+set row_keepouts {}
+foreach {name x y orient} $partitions {
+  set box [block_box [place_block $name $x $y $orient]]
+  lassign $box x1 y1 x2 y2
+  set left [expr {$x1 <= $margin + 0.001 ? 0 : $partition_halo}]
+  set bottom [expr {$y1 <= $margin + 0.001 ? 0 : $partition_halo}]
+  set right [expr {$x2 >= $die_width - $margin - 0.001 ? 0 : $partition_halo}]
+  set top [expr {$y2 >= $die_height - $margin - 0.001 ? 0 : $partition_halo}]
+  lappend row_keepouts [grow_box $box $left $bottom $right $top]
+  puts "partition $name at $x $y $orient"
+}
+cut_rows_around $row_keepouts 0.5
+
+# Pins
+#
+# Pipeline pins on the west edge on M4, abutting the index's own pins. Clocks, resets
+# and scan on the north edge and APB on the south edge, on M5 within the west 100 um and
+# clear of the top's M5 straps. No pins on the east edge, which revision B gives away.
+source flow/pipe_pins.tcl
+source flow/partition_grid.tcl
+set west_spots {}
+foreach spot [pipe_pin_spots $index_height 0.012] {
+  lassign $spot name offset
+  lappend west_spots [list $name [expr {$margin + $offset}]]
+}
+place_edge_pins west M4 $west_spots
+
+set blocked [strap_spans 100]
+set north [concat clk rst_n pclk presetn scan_en test_mode [bus_bits scan_in 13] [bus_bits scan_out 13]]
+place_edge_pins north M5 [spread_on_tracks $north 10.0 90.0 0.012 0.048 $blocked]
+set south [concat psel penable pwrite [bus_bits paddr 12] [bus_bits pwdata 32] [bus_bits pstrb 4] \
+  [bus_bits pprot 3] [bus_bits prdata 32] pready pslverr]
+place_edge_pins south M5 [spread_on_tracks $south 10.0 90.0 0.012 0.048 $blocked]
