@@ -145,18 +145,27 @@ proc place_row_taps {master_name step} {
 
 # Pins along one edge at explicit positions. Each entry is a port name and its offset
 # along the edge in microns.
+# A pin is a wire of its layer's width running 0.3 um in from the edge, so it lies
+# wholly inside the die and points the way its layer runs.
 proc place_edge_pins {edge layer spots} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
+  set depth 0.3
+  set inset [expr {$depth / 2}]
   foreach spot $spots {
     lassign $spot name offset
     switch $edge {
-      west  { set location [list [microns [$die xMin]] $offset] }
-      east  { set location [list [microns [$die xMax]] $offset] }
-      south { set location [list $offset [microns [$die yMin]]] }
-      north { set location [list $offset [microns [$die yMax]]] }
+      west  { set location [list [expr {[microns [$die xMin]] + $inset}] $offset] }
+      east  { set location [list [expr {[microns [$die xMax]] - $inset}] $offset] }
+      south { set location [list $offset [expr {[microns [$die yMin]] + $inset}]] }
+      north { set location [list $offset [expr {[microns [$die yMax]] - $inset}]] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.3} -placed_status
+    if {$edge in {west east}} {
+      set size [list $depth 0.024]
+    } else {
+      set size [list 0.024 $depth]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -placed_status
   }
 }
 

@@ -1,10 +1,14 @@
 # Profile tables
 #
 # The four tables form a 2 x 2 block in the middle, back to back. The west pair faces
-# west and serves pipelines 0 and 2, the east pair faces east and serves 1 and 3. Equal
+# west and serves pipelines 0 and 2, the east pair faces east and serves 1 and 3. The
 # channels above, between and below the two rows carry the descriptors that cross to
 # the east pair and the west pair's slots on their way to the east edge. Each table's
 # read data pins (the low 12.3 um of its pin edge) face its own pipeline's stripe.
+# The tables block M1 to M4, and M5 runs north-south, so every east-west wire must
+# pass through the channels. The middle channel also carries the staging register's
+# buses to and from all four tables (256 bits out, 4 x 256 back), so it gets the
+# most room: equal channels of 31 um overflowed by about 37,000 at global route.
 set table_master fakeram7_64x256
 set table_halo_pins 1.080
 set table_halo 0.540
@@ -13,10 +17,10 @@ set tap_step 40
 set master [[ord::get_db] findMaster $table_master]
 set table_width [microns [$master getWidth]]
 set table_height [microns [$master getHeight]]
-set channel [expr {($index_height - 2 * $table_height) / 3}]
+set outer_channel 18.0
 set block_x [snap [expr {($index_width - 2 * $table_width) / 2}] 0.054]
-set north_y [snap [expr {2 * $channel + $table_height}] 0.270]
-set south_y [snap $channel 0.270]
+set north_y [snap [expr {$index_height - $outer_channel - $table_height}] 0.270]
+set south_y [snap $outer_channel 0.270]
 
 # pipeline: column, row, orientation
 set table_spots {

@@ -8,7 +8,7 @@ set partition_halo 0.540
 set tap_step 40
 
 set partitions [list \
-  u_index $index_x $margin R0 \
+  u_index $index_x $margin_y R0 \
   u_bank0 $bank_west_x $bank_north_y R0 \
   u_bank1 $bank_east_x $bank_north_y R0 \
   u_bank2 $bank_west_x $bank_south_y MX \
@@ -18,10 +18,10 @@ set row_keepouts {}
 foreach {name x y orient} $partitions {
   set box [block_box [place_block $name $x $y $orient]]
   lassign $box x1 y1 x2 y2
-  set left [expr {$x1 <= $margin + 0.001 ? 0 : $partition_halo}]
-  set bottom [expr {$y1 <= $margin + 0.001 ? 0 : $partition_halo}]
-  set right [expr {$x2 >= $die_width - $margin - 0.001 ? 0 : $partition_halo}]
-  set top [expr {$y2 >= $die_height - $margin - 0.001 ? 0 : $partition_halo}]
+  set left [expr {$x1 <= $margin_x + 0.001 ? 0 : $partition_halo}]
+  set bottom [expr {$y1 <= $margin_y + 0.001 ? 0 : $partition_halo}]
+  set right [expr {$x2 >= $die_width - $margin_x - 0.001 ? 0 : $partition_halo}]
+  set top [expr {$y2 >= $die_height - $margin_y - 0.001 ? 0 : $partition_halo}]
   lappend row_keepouts [grow_box $box $left $bottom $right $top]
   puts "partition $name at $x $y $orient"
 }
@@ -37,7 +37,7 @@ source flow/partition_grid.tcl
 set west_spots {}
 foreach spot [pipe_pin_spots $index_height 0.012] {
   lassign $spot name offset
-  lappend west_spots [list $name [expr {$margin + $offset}]]
+  lappend west_spots [list $name [expr {$margin_y + $offset}]]
 }
 place_edge_pins west M4 $west_spots
 
