@@ -48,6 +48,8 @@ report_timing_summary "after repair"
 # Legal placement
 adopt_into_regions
 detailed_placement
+# Port and repair buffers join the supply nets here.
+global_connect
 if {[catch {check_placement -verbose} message]} {
   puts "check_placement failed: $message"
 }
