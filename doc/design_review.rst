@@ -5,8 +5,8 @@ The plan was reviewed before design work by working concrete cases through it,
 and reviewed again after its first fixes. Each row below is a case that failed
 against the plan as it then stood, with the fix that the plan now carries and
 the run that covers it. Rows R1 to R8 and m1 to m5 come from the first review,
-and S1 to S3 from the second. Bench runs are named by their case, and nothing
-has run yet.
+and S1 to S3 from the second. Bench runs are named by their plusargs and
+pass on the RTL (see the run records, first bench pass).
 
 .. list-table::
    :header-rows: 1
@@ -24,14 +24,14 @@ has run yet.
      - A 256-bit staging register in the index, filled a word at a time and
        committed whole in one lookup slot. A fetch reads an entry back the
        same way.
-     - Bench run ``profile`` (not run yet)
+     - Bench run ``test=commit`` (passes)
    * - R2. The skid entry has no merge count. A 1,500-byte packet with two
        slots on counter 100 adds 1,500 bytes and 1 packet instead of 3,000
        and 2.
      - serious
      - A 2-bit count per lane, so the entry grows to 280 bits, and the
        increments are formed as count x length and count after the queue.
-     - Bench run ``merge`` (not run yet)
+     - Bench run ``test=merge_drop`` (passes)
    * - R3. A lane is lost when its sub-bank has no credit. A conflict-free
        group with a lane on a sub-bank that a read-and-clear has just taken
        leaves the head without sending that lane.
@@ -39,13 +39,14 @@ has run yet.
      - A sent bit per lane. The lowest unsent lane on each sub-bank with a
        credit is sent each cycle, and the group and its release leave only
        when every lane is sent.
-     - Bench runs ``readclear`` and ``conflict`` (not run yet)
+     - Bench runs ``test=read_clear`` and ``test=conflicts`` (pass)
    * - R4. ``ready`` and ``pready`` stay high into a reset, so transfers
        complete in the first edges after the reset falls into logic that is
        already in reset.
      - serious
      - Both take their reset one stage ahead of the logic behind them.
-     - Bench runs ``reset_core`` and ``reset_apb`` (not run yet)
+     - Bench runs ``test=core_reset`` and ``test=apb_reset`` (pass; ``ready``
+       falls at the second edge after ``rst_n``, as Interface states)
    * - R5. A core reset corrupts an APB command in flight. A read-and-clear
        that has already zeroed counter 37 loses its held result and returns
        zeros with OKAY, and a profile write answered with an error can still
@@ -54,8 +55,9 @@ has run yet.
      - The ``clk``-side endpoint alone decides completion and is reset only
        by ``presetn``. An interrupted command completes with ``pslverr``, and
        a finished result is held until APB has read it.
-     - Bench runs ``reset_core``, ``reset_apb`` and ``reset_both``, in each
-       handshake phase at several clock offsets (not run yet)
+     - Bench runs ``test=core_reset``, ``test=apb_reset`` and
+       ``test=both_resets``, in each handshake phase at several clock offsets
+       (pass)
    * - R6. Out-of-range indices wrap into the pool. Base 100, limit 200 and a
        field of 2,148 count into counter 200, and with ``SUBBANKS`` = 3 and
        limit 1,600, index 1,550 counts into counter 14.
@@ -63,8 +65,8 @@ has run yet.
      - The 32-bit sum is checked against the limit and 512 x ``SUBBANKS``
        before it is cut to 11 bits. A read-and-clear outside the pool
        completes with ``pslverr``.
-     - Bench runs ``drop`` and ``readclear`` (not run yet). The
-       ``SUBBANKS`` = 3 case applies only if first synthesis picks 3.
+     - Bench runs ``test=merge_drop`` and ``test=read_clear`` (pass). The
+       ``SUBBANKS`` = 3 case does not apply, since first synthesis kept 4.
    * - R7. The skid storage does not fit where the spine meets the row
        channel. That crossing is 144 um², against about 2,500 um² that the
        storage, its read mux and the sequencer need at 60%, and the stock tap
@@ -74,8 +76,8 @@ has run yet.
        channel west of the column channel and in the column channel, the
        head and sequencer at the junction, and taps in every channel row by
        script.
-     - Floorplan figures script at placement (not built yet) and the top's
-       early tap check (not run yet)
+     - ``scripts/check_floorplan.tcl`` (segment budgets) and the early tap
+       check on the top's placement
    * - R8. The index's lane stage does not fit a cycle. Field select, mask,
        shift, add and limit check are 17 to 18 levels, and with the 110 to
        140 um route from the west tables the stage needs about 1,000 ps.
@@ -83,21 +85,23 @@ has run yet.
      - The field is selected and masked in the slot stage (about 650 ps),
        which leaves about 750 ps in the lane stage. The slot register shrinks
        from 320 to 172 bits.
-     - Placed timing of ``ctr_index-a`` at SS (not run yet)
+     - Placed timing of ``ctr_index-a`` at SS (met after detailed placement;
+       see the run table)
    * - m1. The credit loops have no slack. The sub-bank loop is four cycles
        against four queue entries, and the group loop nine to ten cycles
        against ten groups.
      - minor
      - Six-entry update queues, twelve group credits, and both loops derived
        cycle by cycle in the plan.
-     - Bench run ``workload``, sustained rate at least 99% of the peak and no
-       gap in ``ready`` (not run yet)
+     - Bench run ``test=workload`` (100% of the peak) and ``test=conflicts``
+       (no gap in ``ready`` under conflict-free traffic)
    * - m2. The 10-cycle latency holds only from an empty skid queue. After one
        conflict under sustained traffic, a backlog never drains.
      - minor
      - First stated for an empty queue only, then replaced by the stall
        payback of S1.
-     - Latency script (not built yet)
+     - ``scripts/latency/run.sh`` (10 cycles from an empty queue and after a
+       repaid conflict)
    * - m3. Part of the IR drop is counted at neither level. With straps
        dropping every 40 um, about 1.4% along the partitions' M5 straps falls
        between the two runs.
@@ -111,15 +115,16 @@ has run yet.
      - minor
      - Shift on the M3, M5 and M7 tracks (7.488 um at first, now 8.640 um, see
        S3).
-     - Floorplan check of both revisions (not built yet), pin and routing
-       checks of ``ctr_pool-b`` (not run yet)
+     - ``scripts/check_floorplan.tcl`` (origins on the track grid; revision B
+       not placed yet), routing checks of ``ctr_pool-b`` (not run yet)
    * - m5. The port buffers have no room. The 344 pipeline ports need their
        buffers in the 2-um margin between the die edge and the index.
      - minor
      - The top's core is the whole die, the partitions have no row halo
        towards the die edge, and the port buffers are placed beside their
        pins by script.
-     - Electrical checks and ``ready`` timing of ``ctr_pool-a`` (not run yet)
+     - Port buffers placed by ``flow/port_buffers.tcl``; electrical checks of
+       ``ctr_pool-a`` (not run yet)
    * - S1. A skid backlog is permanent. After one conflict under full-rate
        traffic the queue never drains, and every later descriptor is written
        13 cycles after it transferred, past the limit of 11.
@@ -127,8 +132,9 @@ has run yet.
      - Stall payback. Each cycle the head keeps a group pulses
        ``credit_stall``, and the index closes the input for one cycle per
        pulse.
-     - Bench run ``conflict`` (not run yet), and the latency script after a
-       conflict and a read-and-clear (not built yet)
+     - Bench run ``test=conflicts`` (stall cost and payback exact), and
+       ``scripts/latency/run.sh`` after a conflict and a read-and-clear
+       (10 and 11 cycles)
    * - S2. The top's IR-drop run carries no partition current, so it passes
        on the top's own cells alone.
      - serious
@@ -141,4 +147,5 @@ has run yet.
      - serious
      - Shift of 8.640 um (15 x 0.576 um, 160 sites), on every grid and at
        least 2% of the width.
-     - Floorplan check of both revisions (not built yet)
+     - ``scripts/check_floorplan.tcl`` (origins on the site grid; revision B
+       not placed yet)

@@ -1,0 +1,92 @@
+# Counter pool engine
+
+The counter pool engine counts bytes and packets for four ingress pipelines of a
+data-center switch. Each pipeline hands over one descriptor per cycle; the index
+partition turns it into as many as four counter updates through a per-pipeline
+profile, and the top merges, queues and steers up to 16 updates per cycle to 16
+sub-banks in four bank partitions, where a read-add-write pipeline adds them to
+2,048 pairs of 64-bit counters. Software reads and clears counters and writes
+profiles over APB4. The block is implemented in ASAP7 at 1.0 GHz in three levels:
+the top `ctr_pool`, one `ctr_index` partition and four copies of `ctr_bank`.
+
+![Placement of the top, revision A](runs/ctr_pool-a_place.png)
+
+The specification is in `doc/plan.rst` (design, pipeline, credit loops, resets,
+floorplan and sizes), `doc/interface.rst` (ports and registers) and
+`doc/design_review.rst` (review findings and what covers each).
+
+## Status
+
+**Not signed off.** The RTL, the bench and the flow through placement exist for every
+level. Routing, GDS and a complete `signoff run` have not been done at any level yet,
+so no level has a SIGNOFF PASS. Open items are in `signoff/pending`.
+
+Figures below come from commit `COMMIT` unless a row names another run.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.000 ns at SS, 0.63 V, 100 C, 5% OCV | placement: see below | `runs/README.rst` |
+| Sustained rate | at least 99% of the peak | 100% (16,000 updates per 1,000 cycles, peak 16 per cycle) | bench `test=workload` |
+| Latency, accepted to counter written | at most 11 cycles without contention | 10 from an empty queue and after a repaid conflict; 11 for the group that waited on a read-and-clear | `scripts/latency/run.sh` |
+| Placed setup slack at SS (trial target -50 ps) | 0 at sign-off | PLACE_SLACK | `runs/README.rst` |
+| Utilization | bank 54%, index 42% (48% in revision B) | UTIL | `scripts/check_floorplan.tcl` at placement |
+| Channels between partitions | at most 12 um, at most 60% per segment | CHANNELS | `scripts/check_floorplan.tcl` |
+| SLVT share | at most 35% of cells | bank 20%, index 17%, top 18% at synthesis | `runs/first_synthesis.rst` |
+| Bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.5% branches, 90% and 95% | `runs/bench_first_pass.rst` |
+| Cells | about 111,000 placed | 79,799 at synthesis with `SUBBANKS` = 4, the largest legal value | `runs/first_synthesis.rst` |
+| Static IR drop | 3% per rail, both levels added | not run | |
+| Timing at FF (hold), routing, DRC, LVS | clean | not run | |
+
+## Building
+
+Tools are the machine's: Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator,
+Icarus Verilog, KLayout, and the ASAP7 platform in `$FLOW_HOME/platforms/asap7`. The
+project also needs the `signoff` command, which is the project's sign-off: only its
+SIGNOFF PASS counts as signed off. Make `build/` a link to a folder under `/var/cache`
+before the first run.
+
+```
+make synth                 # every level
+make ctr_bank-place        # one run through placement: synth, floorplan, pdn, place
+make place                 # every run through placement
+make check-latency check-xprop check-scan-ctr_bank
+signoff run signoff/ctr_bank.toml              # a level's sign-off
+signoff run signoff/ctr_pool.toml -D rev=b     # revision B of the top
+```
+
+Stages rerun when the content of their inputs changes, not their dates.
+
+## Tests
+
+The test command is `make ci`, which `.ci/run` calls after installing what it uses.
+It runs `signoff run --only lock,design,bench` on every level with coverage and
+mutants at the top, the bank's flow through placement, `signoff run --early` on every
+level, the latency check, scan shift through the bank's chains, and the floorplan
+check on the placed bank and on a bad input that must fail.
+
+## Project checks
+
+`signoff` measures most targets. The project's own scripts cover the rest:
+
+| Script | Checks |
+|---|---|
+| `scripts/check_floorplan.tcl` | utilization, pin sides, layers and order, memory orientation and keep-outs, partition origins on the site, track and row grids, channel widths and segment budgets, placement legality, supplies, scan chains |
+| `scripts/latency/run.sh` | accepted to counter written, from an empty queue, after a conflict and after a read-and-clear |
+| `scripts/xprop/run.sh` | no control output unknown after reset (Icarus, four-state) |
+| `scripts/scan_shift/run.sh` | a pattern shifted through every chain of a netlist |
+
+Each has a bad input in `tests/cases/` on which it fails.
+
+## Layout
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `ctr_pkg.sv` sets the sizes |
+| `tb/` | the top bench and behavioral models of the two memories |
+| `model/` | the transaction-level reference model used by the bench |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, with per-level files |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `scripts/`, `tests/cases/` | project checks and their bad inputs |
+| `doc/` | specification, interface, review |
+| `runs/` | run table, run records and layout pictures |
