@@ -30,3 +30,33 @@ this folder, each named after its subject.
      - 
      - bank 1,260, index 2,497, top 3,063
      - ``first_synthesis.rst``
+   * - ``ctr_index-a``, equal channels
+     - ``587d194``
+     - placement
+     - +12.1
+     - 0
+     -
+     - 37,168
+     -
+     - 2,998
+     - ``index_congestion.rst``
+   * - ``ctr_index-a``, wide middle channel
+     - ``a14807b``
+     - placement
+     - -0.2
+     - -0.2
+     -
+     - 116
+     -
+     - 3,020
+     - ``index_congestion.rst``
+   * - ``ctr_bank``, sub-bank guides
+     - ``587d194``
+     - placement
+     - +111
+     - 0
+     -
+     - 0
+     -
+     - 1,451
+     - ``bank_placement.rst``
