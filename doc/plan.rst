@@ -25,29 +25,34 @@ Levels and sizes
 
    * - Level
      - Instances
-     - Cells (estimate)
+     - Cells at synthesis
      - Memories
    * - ``ctr_pool`` (top)
      - one
-     - 15,000 own
+     - 20,767 own
      - none
    * - ``ctr_index``
      - ``u_index``
-     - 20,000
+     - 22,776
      - 4 x ``fakeram7_64x256`` (profile tables, single port)
    * - ``ctr_bank``
      - ``u_bank0`` to ``u_bank3``
-     - 19,000 each
+     - 9,064 each
      - 8 x ``fakeregfile_128x64`` (counters, 1R1W)
 
-This gives 111,000 placed cells (54,000 unique) and 36 memories. The bank is
-hardened once and placed four times.
+This gives 4 x 9,064 + 22,776 + 20,767 = 79,799 cells (52,607 unique) and 36
+memories, before placement, clock tree and hold repair. The bank is hardened
+once and placed four times.
 
-The number of sub-banks per bank, ``SUBBANKS`` in ``ctr_pkg``, is planned at 4
-and may be 2, 3 or 4. It is set once, at first synthesis, to the legal value
-whose total placed cell count comes nearest 111,000, and the choice is
-recorded in the run records. On a tie we take the larger value, because it
+The number of sub-banks per bank, ``SUBBANKS`` in ``ctr_pkg``, may be 2, 3 or
+4. It is set at first synthesis to the legal value whose total placed cell
+count comes nearest 111,000, and on a tie we take the larger value, because it
 gives the higher peak rate. The peak is 4 x ``SUBBANKS`` updates per cycle.
+With 4, the largest legal value, the total is 79,799 cells, and a smaller value
+removes sub-banks and narrows the top's crossbar, so it only moves the total
+further below. ``SUBBANKS`` is therefore 4. The bank came out at half the cells
+first estimated, because its counters live in the memories, and no logic is
+added to make up the difference.
 
 Pipeline
 --------
@@ -497,7 +502,7 @@ Port budgets are split between the logic outside a level and inside it.
 The pipelines' last stages sit across the die, which leaves 350 ps at the west
 pins. The first flops therefore sit at the pins (edge 0) and ``ready`` leaves a
 register. The index's ``pipe*`` ports take the top's budgets, because they abut
-the top's west pins through the 2-um margin. The top's port buffer in that
+the top's west pins through the 1.728-um margin. The top's port buffer in that
 margin falls inside the index's 350 ps, and the flat timing run checks the sum.
 Every partition port is registered within 20 um of its pin, so 350 ps inside
 is a short wire and one flop.
@@ -629,10 +634,12 @@ reset.
 Floorplan
 ---------
 
-The die is about 370 x 190 um in revision A, twice as wide as it is tall, and
-is fixed at RTL freeze. The top's core is the whole die, and the partitions sit
-2 um inside its edge with no row halo on that side, so the top's port buffers
-stand in that margin beside their pins.
+The die is 317.952 x 192.240 um in revision A and is fixed at RTL freeze. The
+index runs the full height on the west, and the four banks form a 2 x 2 grid
+east of it, with the top's logic in the channels between them. The top's core
+is the whole die, and the partitions sit inside a narrow margin with no row
+halo on that side, so the top's port buffers stand in the margin beside their
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -643,207 +650,219 @@ stand in that margin beside their pins.
      - Size (um)
      - Area (um²)
    * - Die
-     - 0 to 370
-     - 0 to 190
-     - 370 x 190
-     - 70,300
+     - 0 to 317.952
+     - 0 to 192.240
+     - 317.952 x 192.240
+     - 61,123
    * - ``u_index``
-     - 2 to 122
-     - 2 to 188
-     - 120 x 186
-     - 22,320
+     - 1.728 to 122.688
+     - 2.160 to 187.920
+     - 120.960 x 185.760
+     - 22,470
    * - Spine
-     - 122 to 134
-     - 2 to 188
-     - 12 x 186
-     - 2,232
+     - 122.688 to 133.056
+     - 2.160 to 187.920
+     - 10.368 x 185.760
+     - 1,926
    * - ``u_bank0`` (north-west)
-     - 134 to 245
-     - 101 to 188
-     - 111 x 87
-     - 9,657
+     - 133.056 to 219.456
+     - 100.440 to 187.920
+     - 86.400 x 87.480
+     - 7,558
    * - ``u_bank1`` (north-east)
-     - 257 to 368
-     - 101 to 188
-     - 111 x 87
-     - 9,657
+     - 229.824 to 316.224
+     - 100.440 to 187.920
+     - 86.400 x 87.480
+     - 7,558
    * - ``u_bank2`` (south-west, mirrored)
-     - 134 to 245
-     - 2 to 89
-     - 111 x 87
-     - 9,657
+     - 133.056 to 219.456
+     - 2.160 to 89.640
+     - 86.400 x 87.480
+     - 7,558
    * - ``u_bank3`` (south-east, mirrored)
-     - 257 to 368
-     - 2 to 89
-     - 111 x 87
-     - 9,657
+     - 229.824 to 316.224
+     - 2.160 to 89.640
+     - 86.400 x 87.480
+     - 7,558
    * - Row channel
-     - 134 to 368
-     - 89 to 101
-     - 234 x 12
-     - 2,808
+     - 133.056 to 316.224
+     - 89.640 to 100.440
+     - 183.168 x 10.800
+     - 1,978
    * - Column channel
-     - 245 to 257
-     - 2 to 89, 101 to 188
-     - 12 x 174
-     - 2,088
-   * - Margin
-     - 2-um ring
+     - 219.456 to 229.824
+     - 2.160 to 89.640, 100.440 to 187.920
+     - 10.368 x 174.960
+     - 1,814
+   * - Margins
+     - 1.728 west and east
+     - 2.160 south, 4.320 north
      -
-     -
-     - 2,224
+     - 2,702
 
-The figures are rounded. The floorplan script puts every partition origin on
-a 1.728-um grid in x, the least common multiple of the 0.054-um placement site
-and the 0.036, 0.048 and 0.064-um tracks of M3, M5 and M7, and on whole rows
-(0.270 um) in y. Bank ``k`` holds sub-banks 4k to 4k+3 when ``SUBBANKS`` is 4.
+The die adds up as follows.
+
+* Width: 1.728 margin + 120.960 index + 10.368 spine + 86.400 bank + 10.368
+  column channel + 86.400 bank + 1.728 margin = 317.952 um.
+* Height: 2.160 margin + 87.480 bank + 10.800 row channel + 87.480 bank +
+  4.320 margin = 192.240 um.
+
+Every partition origin is a multiple of 1.728 um in x. That is the least
+common multiple of the 0.054-um placement site and the 0.576-um step that the
+M3, M5 and M7 tracks share, so a bank's cells stay on the die's site grid and
+its M5 pins on the top's tracks. In y the grid step is 2.160 um, which is on
+both the rows (0.270 um) and the M4 tracks (0.048 um) that the index's west
+and east pins use. The index starts at y 2.160 and is 86 steps tall. The banks
+have M5 pins only, so their origins need only lie on rows (y 2.160 and
+100.440). The vertical channels are 6 x 1.728 = 10.368 um and the row channel
+5 x 2.160 = 10.800 um, the widest steps under the 12-um limit.
+
+The north margin is twice the south one. With 2.160 um, pdngen found no VSS
+strap it could reach for the rows above the index (PDN-0179), and those rows
+also hold the port buffers of the north pins.
+
+The die is 1.65 times as wide as it is tall, not twice as first sketched. The
+banks came out at half the cells we had estimated, so they are narrower, but
+their height is fixed by their two stacked memories, and the index is as tall
+as both bank rows and the row channel together.
 
 Index partition
 ~~~~~~~~~~~~~~~
 
-The index runs the full height on the west. It is cut into four horizontal
-stripes of about 46.5 um, pipeline 0 in the north, each with its input
-registers at its west pins. The four profile tables (33.25 x 46.8 um) form a
-2 x 2 block in the middle, back to back, about 66.5 um wide, with a channel of
-about 10 um between the two rows. The west pair faces west and serves
-pipelines 0 and 2, and the east pair faces east and serves pipelines 1 and 3.
-Descriptors cross to the east pair, and the west pair's slots reach the lane
-registers at the east edge, through the channels above, between and below the
-table rows. Every port towards the top is on the east edge.
+The index is 120.960 x 185.760 um, at (1.728, 2.160) on the die, beside both
+bank rows and the row channel (2 x 87.480 + 10.800 = 185.760 um). It is cut
+into four horizontal stripes of 185.760 / 4 = 46.440 um, pipeline 0 in the
+north, each with its input registers at its west pins and its lane pins on the
+east edge beside it.
+
+The four profile tables (33.25 x 46.8 um) form a 2 x 2 block, back to back and
+centered in x, so the block is 66.5 um wide with about 27 um of stripe logic on
+either side. The west pair is placed MX and serves pipelines 0 and 2, and the
+east pair is placed MY and serves pipelines 1 and 3. Each table's pins face
+outwards, and its read-data pins (the low 12.3 um of its pin edge) face its
+own pipeline's stripe.
+
+The tables block M1 to M4, and M5 runs north-south, so every east-west wire
+must pass through a channel above, between or below the table rows. The outer
+channels are 18 um. The middle one gets the rest, 185.760 - 2 x 18 - 2 x 46.8
+= about 56 um, because besides the descriptors that cross to the east pair and
+the west pair's slots on their way east, it carries the staging register's
+buses to all four tables (256 bits out, 4 x 256 back).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West
+     - ``pipe0_*`` to ``pipe3_*``, in the same order as the top's west pins
+     - M4
+   * - East
+     - ``lane_*`` beside each pipeline's stripe, the credit and table ports
+       within 8 um of the middle
+     - M4
+   * - North
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan chains, in
+       the middle
+     - M5
 
 Bank partition
 ~~~~~~~~~~~~~~
 
-Each bank's pins face the row channel, so the south row of banks is placed
-mirrored about the x axis. Each sub-bank takes a slice of a quarter of the
-width (about 28 um) from the pin edge to the far side. Its two counter
-memories (8.36 x 33.6 um) are stacked at the far end, with their pins facing
-the slice's logic, and its queue, sum and write registers sit between them and
-the pins.
+The bank is 86.400 x 87.480 um (1,600 sites by 324 rows). It is cut into four
+slices of 21.600 um (400 sites), one per sub-bank, running from the pin edge
+(south) to the far side. Each slice's two counter memories (8.36 x 33.6 um)
+stand in a column at its east side, stacked against the far edge, with their
+pins facing west into the slice's logic. Bank ``k`` holds sub-banks 4k to
+4k+3.
+
+The memories block M2 and M4, so a cell on the wrong side of one pulls its
+nets across it. Each sub-bank's registers, and the logic that feeds only them,
+are therefore kept by a placement region in their own slice, west of its
+memories. The logic shared by the sub-banks (the read-and-clear mux and the
+sweep) sits in the pin band under the memories.
+
+Every pin is on the south edge on M5. Each slice's stretch of the edge holds
+its sub-bank's update port and a quarter of the shared ports, and the clock,
+reset and scan pins are in the middle. Each bank's pins face the row channel,
+so the south row of banks is placed mirrored about the x axis (MX).
 
 Channels
 ~~~~~~~~
 
-All top logic sits in 12-um channels: the spine between the index and the west
+All top logic sits in the channels: the spine between the index and the west
 banks, the row channel between the bank rows, and the column channel between
-the bank columns. Each channel segment has an area budget of at most 60%.
-Channel rows are short, so tap cells are placed in every channel row by
-script. The table estimates the top's cells per segment, with a scan flop at
-0.36 um² (``SDFHx1``) and any other cell at 0.12 um² (an estimate).
+the bank columns. Each channel segment between two facing partitions has an
+area budget of at most 60%. Channel rows are short, so tap cells are placed in
+every channel row by script.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 8 30 8 8 8 6
+   :widths: 20 30 12 38
 
    * - Segment
      - Extent (um)
      - Area (um²)
      - Contents
-     - Flops
-     - Other cells
-     - Cell area (um²)
-     - Density
    * - Spine north
-     - y 113 to 188
-     - 900
+     - spine, y 100.440 to 187.920
+     - 907
      - Merge stages 0 and 1, reset synchronizers, start of the reset pipeline
-     - 160
-     - 500
-     - 118
-     - 13%
    * - Junction
-     - spine, y 77 to 113
-     - 432
+     - spine, y 89.640 to 100.440
+     - 112
      - Head register, sequencer, release and stall registers
-     - 300
-     - 1,000
-     - 229
-     - 53%
    * - Spine south
-     - y 2 to 77
-     - 900
+     - spine, y 2.160 to 89.640
+     - 907
      - Merge stages 2 and 3, APB, handshake, ``DROP`` counters, results
-     - 700
-     - 1,440
-     - 428
-     - 48%
    * - Row channel west
-     - x 134 to 245
-     - 1,332
+     - x 133.056 to 219.456
+     - 933
      - Four skid entries, crossbar for banks 0 and 2
-     - 1,336
-     - 2,140
-     - 744
-     - 56%
    * - Crossing
-     - x 245 to 257
-     - 144
+     - x 219.456 to 229.824
+     - 112
      - Skid read select, repeaters
-     - 0
-     - 300
-     - 36
-     - 25%
    * - Column channel north
-     - y 101 to 188
-     - 1,044
+     - y 100.440 to 187.920
+     - 907
      - Four skid entries
-     - 1,120
-     - 600
-     - 480
-     - 46%
    * - Column channel south
-     - y 2 to 89
-     - 1,044
+     - y 2.160 to 89.640
+     - 907
      - Four skid entries
-     - 1,120
-     - 600
-     - 480
-     - 46%
    * - Row channel east
-     - x 257 to 368
-     - 1,332
+     - x 229.824 to 316.224
+     - 933
      - Crossbar for banks 1 and 3, sub-bank credits
-     - 264
-     - 1,690
-     - 299
-     - 22%
-   * - Margin
-     - 2-um ring
-     - 2,224
-     - Port buffers
-     - 0
-     - 430
-     - 52
-     - 2%
-   * - Spread
-     - all
-     - 7,128
-     - Clock tree, repeaters, hold buffers
-     - 0
-     - 1,300
-     - 156
-     - +2%
    * - Total
      -
-     -
-     -
-     - 5,000
-     - 10,000
-     - 3,022
+     - 5,718
      -
 
 The crossbar registers sit in the row channel beside the bank they feed. The
 head register and the sequencer sit where the spine meets the row channel,
 and the skid storage takes the row channel west of the column channel and the
-column channel itself. Every channel is 12 um wide, which is the most allowed.
+column channel itself. The junction and the crossing face no partition across
+them, so the per-segment budget does not cover them. The head register is
+larger than the junction and reaches into the spine segments beside it.
+
+At synthesis the top's own cells take 3,063 um². Spread over the 5,718 um² of
+channels (1,926 spine, 1,978 row channel, 2 x 907 column channel), that is 54%
+on average against the budget of 60% per segment, and repair, the clock tree
+and hold buffers will add to it. The floorplan check measures every segment at
+placement, and its figures are kept in the run records.
 
 Partition areas
 ~~~~~~~~~~~~~~~
 
-The partition outlines are sized from the cell counts with a mean of 0.156 um²
-per placed cell (an estimate, with about one cell in seven a scan flop),
-including taps, buffers and clock tree. Utilization is cells plus memories
-over the core, without fill or decap.
+The partition outlines are sized from the first synthesis. Utilization is
+cells (with taps, buffers and clock tree) plus memories over the core, without
+fill or decap. Every level's core stops one row short of its south and north
+edges, because a rail on the die edge loses its vias to the straps (PDN-0195),
+so a core is 0.540 um shorter than its outline.
 
 .. list-table::
    :header-rows: 1
@@ -852,43 +871,54 @@ over the core, without fill or decap.
      - Bank
      - Index, revision A
      - Index, revision B
-   * - Cells (estimate)
-     - 19,000
-     - 20,000
-     - 20,000
-   * - Cell area at 0.156 um² (estimate)
-     - 2,964
-     - 3,120
-     - 3,120
-   * - Memories
+   * - Cells at synthesis
+     - 9,064
+     - 22,776
+     - 22,776
+   * - Cell area at synthesis (um²)
+     - 1,260
+     - 2,497
+     - 2,497
+   * - Memories (um²)
      - 8 x 280.9 = 2,247
      - 4 x 1,556.1 = 6,224
      - 6,224
-   * - Content (um²)
-     - 5,211
-     - 9,344
-     - 9,344
+   * - Outline (um)
+     - 86.400 x 87.480
+     - 120.960 x 185.760
+     - 112.320 x 185.760
+   * - Core (um²)
+     - 86.400 x 86.940 = 7,512
+     - 120.960 x 185.220 = 22,404
+     - 112.320 x 185.220 = 20,804
+   * - Utilization at placement
+     - (1,451 + 2,247) / 7,512 = 49%
+     - 41.7%
+     - 41.7 x 1.077 = 44.9%
    * - Target
      - 54%
      - 42%
      - 48% at most
-   * - Area at the target (um²)
-     - 9,650
-     - 22,249
-     - 19,467
-   * - Outline (um)
-     - 111 x 87 = 9,657
-     - 120 x 186 = 22,320
-     - 111.36 x 186 = 20,713
-   * - Utilization of the outline
-     - 54.0%
-     - 41.9%
-     - 45.1%
 
-The index keeps its height in revision B, so its utilization there is revision
-A's times 120 / 111.36 = 1.078. At 42% in revision A that is 45.3%, and
-revision A may reach 44.5% before revision B passes 48%. The final figures come
-from the first synthesis and are recorded in the run records.
+The bank's height is its two stacked memories (2 x 33.6 = 67.2 um) and a pin
+band of 20.28 um under them, 87.480 um or 324 rows. Its width follows from the
+cells. At placement the bank holds 1,451 um² of cells and taps, and we expect
+the clock tree and the memories' hold buffers to add about 360 um² (an
+estimate until the tree is built). With the memories that is 1,451 + 360 +
+2,247 = 4,058 um², which at 54% needs 7,515 um² of core, or 7,515 / 86.940 =
+86.4 um of width. The width is 50 x 1.728 = 86.400 um, so every bank origin
+can sit on both the site grid and the track grid.
+
+The index's height is set by the banks beside it. Its width of 70 x 1.728 =
+120.960 um holds the table block and the stripe logic on either side. The
+tables alone fill 6,224 / 22,404 = 28% of its core, and the placed cells bring
+it to 41.7% against the target of 42%. With about 3,300 um² of cells once the
+tree and hold buffers are in (an estimate), it comes to 42.5%.
+
+In revision B the index keeps its height and loses 8.640 um of width, so its
+utilization is revision A's times 120.960 / 112.320 = 1.077, which makes
+41.7% into 44.9%. Revision A may reach 48 / 1.077 = 44.6% before revision B
+passes its limit of 48%.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -904,18 +934,22 @@ Pins and layers
        south, beside their stripes
      - M4
    * - North
-     - Clocks, resets, ``scan_en``, ``test_mode``, scan chains, within the
-       west 100 um
+     - Clocks, resets, ``scan_en``, ``test_mode``, scan chains (32 pins),
+       within x 10 to 90
      - M5
    * - South
-     - APB (88 pins), within the west 100 um
+     - APB (88 pins), within x 10 to 90
      - M5
    * - East
      - none
      -
 
-The pin order is written by the team's pin script. Keeping the north and south
-pins within the west 100 um lets revision B keep them where they are.
+Every pin is a wire of its layer's width running 0.3 um in from the edge, in
+its layer's direction, so it lies wholly inside the die. The north and south
+pins keep clear of the top's M5 straps. The pipeline pin order is kept in one
+pin script that the index and the top both use, so each of the top's west pins
+lines up with its index pin across the 1.728-um margin. Keeping the north and
+south pins within x 10 to 90 lets revision B keep them where they are.
 Partitions route on M1 to M5. The top routes signals on M1 to M7, and M8 and
 M9 carry power.
 
@@ -925,7 +959,8 @@ Power
 The top carries power on M9 from bumps on a 40-um grid, and on M8 straps at
 most 10 um apart over the partitions, which drop onto the partitions' M5
 straps. A partition's grid stops at those M5 straps, which are its supply
-pins.
+pins. The north and south margins lie between the mesh's M8 straps, so each
+gets one extra M8 pair of its own for the short M5 strap pieces of its rows.
 
 .. list-table::
    :header-rows: 1
@@ -968,21 +1003,24 @@ its north, south and west pins where they were.
    * - Figure
      - Revision A
      - Revision B
-   * - Die width
-     - 370 um
-     - 361.36 um
-   * - Index width
-     - 120 um
-     - 111.36 um
-   * - Bank columns start at (about)
-     - x 134 and 257
-     - x 125.36 and 248.36
-   * - Index utilization (estimate)
-     - 42%
-     - 45.3% (48% at most)
+   * - Die (um)
+     - 317.952 x 192.240
+     - 309.312 x 192.240
+   * - Index width (um)
+     - 120.960
+     - 112.320
+   * - Spine (um)
+     - x 122.688 to 133.056
+     - x 114.048 to 124.416
+   * - Bank columns start at (um)
+     - x 133.056 and 229.824
+     - x 124.416 and 221.184
+   * - Index utilization at placement
+     - 41.7%
+     - 41.7 x 120.960 / 112.320 = 44.9% (48% at most)
    * - Strip given away
      -
-     - 8.640 / 370 = 2.3% of the width (2% asked)
+     - 8.640 / 317.952 = 2.7% of the width (at least 2% asked)
 
 The shift must keep every bank gate on the die's placement grid and every bank
 pin on the top's tracks.
@@ -1012,11 +1050,13 @@ pin on the top's tracks.
      - 117
 
 The track pitches have a least common multiple of 0.576 um, and with the site
-it is 1.728 um. 8.640 um is 15 x 0.576 um and 5 x 1.728 um, the smallest step
-on every grid that frees at least 2% of the width (4 x 1.728 = 6.912 um is
-short of 7.4 um). An earlier figure of 7.488 um was on the tracks but left
-every bank gate 36 nm off the die's gate grid. The floorplan check verifies the
-bank origins against the site grid in both revisions.
+it is 1.728 um. 8.640 um is 15 x 0.576 um and 5 x 1.728 um (160 sites), so it
+is a whole step on every grid. The strip was sized against the first estimate
+of the die, on which 4 x 1.728 = 6.912 um fell short of 2%. On the present die
+6.912 um (2.2%) would also be enough, and the strip stays at 8.640 um. An earlier
+figure of 7.488 um was on the tracks but left every bank gate 36 nm off the
+die's gate grid. The floorplan check verifies the bank origins against the
+site grid in both revisions.
 
 Scan
 ----
