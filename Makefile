@@ -117,7 +117,9 @@ $(foreach run,$(RUNS),$(eval $(call backend_rules,$(run))))
 # Partition views for the top, from each partition's latest database (placement at the least)
 # Each view is written in a session of its own, with one corner loaded.
 PARTITIONS := ctr_bank ctr_index-a ctr_index-b
-latest = $(lastword $(sort build/$(1)/4_place.odb $(wildcard build/$(1)/[4-9]_*.odb)))
+# The newest database of the run, so that a re-placed partition is not shadowed by an
+# older routed one
+latest = $(or $(shell ls -t build/$(1)/[4-9]_*.odb 2>/dev/null | head -1),build/$(1)/4_place.odb)
 
 define view_rules
 $(1)_VIEW_ENV := LEVEL=$(2) REV=$(3) BUILD=build/$(1) MODE_SDC=constraints/$(2).func.sdc \

@@ -46,6 +46,13 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization $max_utili
 report_timing_summary "after repair"
 
 # Legal placement
+# A port buffer that repair sized up may overlap its neighbour, so the legalizer may
+# move every port buffer a little.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[cell_kind $inst] == "port_buffer"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 adopt_into_regions
 detailed_placement
 # Port and repair buffers join the supply nets here.

@@ -80,22 +80,16 @@ proc pin_place {bterm} {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set die [$::block getDieArea]
+  # A pin belongs to the edge that its shape touches.
   set side inside
-  if {$x <= [$die xMin]} {
+  if {[$box xMin] <= [$die xMin]} {
     set side west
-  } elseif {$x >= [$die xMax]} {
+  } elseif {[$box xMax] >= [$die xMax]} {
     set side east
-  } elseif {$y <= [$die yMin]} {
+  } elseif {[$box yMin] <= [$die yMin]} {
     set side south
-  } elseif {$y >= [$die yMax]} {
+  } elseif {[$box yMax] >= [$die yMax]} {
     set side north
-  } else {
-    foreach {edge distance} [list west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
-        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]] {
-      if {$distance < 0.1 * $::dbu} {
-        set side $edge
-      }
-    }
   }
   return [list $side [um $x] [um $y] [[$box getTechLayer] getName]]
 }

@@ -21,7 +21,7 @@ foreach {name x y orient} $partitions {
   set left [expr {$x1 <= $margin_x + 0.001 ? 0 : $partition_halo}]
   set bottom [expr {$y1 <= $margin_y + 0.001 ? 0 : $partition_halo}]
   set right [expr {$x2 >= $die_width - $margin_x - 0.001 ? 0 : $partition_halo}]
-  set top [expr {$y2 >= $die_height - $margin_y - 0.001 ? 0 : $partition_halo}]
+  set top [expr {$y2 >= $margin_y + $index_height - 0.001 ? 0 : $partition_halo}]
   lappend row_keepouts [grow_box $box $left $bottom $right $top]
   puts "partition $name at $x $y $orient"
 }

@@ -12,7 +12,7 @@
 set revision_cut [dict get {a 0 b 8.640} $::env(REV)]
 set margin_x 1.728
 set margin_y 2.160
-set bank_width 93.312
+set bank_width 86.400
 set bank_height 87.480
 set channel 10.368
 set row_channel_height 10.800
@@ -20,7 +20,10 @@ set index_width [expr {120.960 - $revision_cut}]
 set index_height [expr {2 * $bank_height + $row_channel_height}]
 
 set die_width [expr {2 * $margin_x + $index_width + 2 * $channel + 2 * $bank_width}]
-set die_height [expr {$index_height + 2 * $margin_y}]
+# The north margin is twice the south one: with 2.16 um the rows above the index got
+# no VSS strap that pdngen could reach (PDN-0179), and they hold the north pins' buffers.
+set margin_north [expr {2 * $margin_y}]
+set die_height [expr {$margin_y + $index_height + $margin_north}]
 
 set index_x $margin_x
 set spine [list [expr {$index_x + $index_width}] [expr {$index_x + $index_width + $channel}]]

@@ -17,6 +17,14 @@ add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing 
   -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer M8 -width 0.800 -spacing 4.000 -pitch 9.600 -offset 2.000
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 18.400 -pitch 40.000 -offset 10.000
+# The margin rows above and below the index and the banks lie between the mesh's M8
+# straps, so their short M5 strap pieces would reach no M8: each margin gets its own pair.
+source flow/ctr_pool/outline.tcl
+set margin_pair_offsets [list 0.050 [expr {$margin_y + $index_height + 0.540 - 0.270}]]
+foreach offset $margin_pair_offsets {
+  add_pdn_stripe -grid core -layer M8 -width 0.500 -spacing 0.240 -pitch 100.000 \
+    -offset $offset -number_of_straps 1
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # ASAP7's deck wants 45 nm between V6 cuts and the M8-M9 cuts farther apart than
