@@ -75,4 +75,4 @@ draw_picture $::env(BUILD)/4_place.png
 # Congestion estimate, for judging the floorplan; the database is already written
 set_global_routing_layer_adjustment M2-M7 0.25
 set_routing_layers -signal M2-$max_layer -clock M4-$max_layer
-global_route -verbose -allow_congestion -congestion_report_file $reports/4_place_congestion.rpt
+global_route -verbose -allow_congestion -congestion_iterations 10 -congestion_report_file $reports/4_place_congestion.rpt

@@ -60,3 +60,43 @@ this folder, each named after its subject.
      -
      - 1,451
      - ``bank_placement.rst``
+   * - ``ctr_bank``, 86.400-um outline
+     - ``6d68e7d``
+     - placement
+     - +70
+     - 0
+     -
+     - 0
+     -
+     - 1,449
+     - ``bank_placement.rst``
+   * - ``ctr_index-a``, rows of the new top, pins inside
+     - ``6d68e7d``
+     - placement
+     - -0.1
+     - -0.1
+     -
+     - 178
+     -
+     - 3,020
+     - ``index_congestion.rst``
+   * - ``ctr_pool-a``, 29-um channels
+     - ``587d194``
+     - placement
+     - -8.6
+     - -26.4
+     -
+     - not measured
+     -
+     - 3,773
+     - ``top_placement.rst``
+   * - ``ctr_pool-a``, 10.4-um channels
+     - ``6d68e7d``
+     - placement
+     - -109.0
+     - -3,837
+     -
+     - not measured
+     -
+     - 4,093
+     - ``top_placement.rst``

@@ -41,3 +41,10 @@ them are now kept in a region in their own slice, west of its memories.
 
 A guide for the sum loop alone made the placer diverge (GPL-0305); the
 13.9-um column already keeps those registers beside the memories' pins.
+
+At commit ``6d68e7d`` the slices were narrowed again to 21.600 um (the bank
+86.400 x 87.480 um), because the 93.312-um bank would have ended near 50%
+against its 54% target. Placement reached 50.1% with WNS +70 ps at SS and no
+global-route overflow. Repair had sized one port buffer over its neighbour
+(``DPL-0005 Overlap check failed``, ``DPL-0033``); port buffers are now
+legalized with the other cells.

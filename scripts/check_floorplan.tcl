@@ -318,6 +318,34 @@ if {$level eq "ctr_pool"} {
       } elseif {$overlap_x > 0} {
         set gap [expr {max([$bb yMin] - [$ba yMax], [$ba yMin] - [$bb yMax])}]
       }
+      # Only neighbours face each other: no third partition may stand in the gap.
+      if {$gap ne "" && $gap >= 0} {
+        foreach c $partitions {
+          if {$c eq $a || $c eq $b} {
+            continue
+          }
+          set bc [$c getBBox]
+          if {$overlap_y > 0} {
+            set lo [expr {min([$ba xMax], [$bb xMax])}]
+            set hi [expr {max([$ba xMin], [$bb xMin])}]
+            set band_lo [expr {max([$ba yMin], [$bb yMin])}]
+            set band_hi [expr {min([$ba yMax], [$bb yMax])}]
+            if {[$bc xMin] >= $lo && [$bc xMax] <= $hi && [$bc yMax] > $band_lo && [$bc yMin] < $band_hi} {
+              set gap ""
+              break
+            }
+          } else {
+            set lo [expr {min([$ba yMax], [$bb yMax])}]
+            set hi [expr {max([$ba yMin], [$bb yMin])}]
+            set band_lo [expr {max([$ba xMin], [$bb xMin])}]
+            set band_hi [expr {min([$ba xMax], [$bb xMax])}]
+            if {[$bc yMin] >= $lo && [$bc yMax] <= $hi && [$bc xMax] > $band_lo && [$bc xMin] < $band_hi} {
+              set gap ""
+              break
+            }
+          }
+        }
+      }
       if {$gap ne "" && $gap >= 0} {
         lappend gaps [list [$a getName] [$b getName] [um $gap] [list $ba $bb $overlap_x $overlap_y]]
         if {[um $gap] > $channel_max + 1e-6} {
