@@ -100,3 +100,13 @@ this folder, each named after its subject.
      -
      - 4,093
      - ``top_placement.rst``
+   * - ``ctr_bank``, first routed run
+     - ``6d68e7d``
+     - sign-off
+     - +30.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 1,747
+     - ``bank_backend.rst``

@@ -49,14 +49,20 @@ floorplan_check() {
 }
 
 # The bank's flow runs beside the function checks
-make THREADS="$threads" ctr_bank-place ctr_index-synth ctr_pool-synth > "$out/flow.log" 2>&1 &
+make THREADS="$threads" ctr_bank-place ctr_index-a-synth ctr_pool-a-synth > "$out/flow.log" 2>&1 &
 flow=$!
 
 step function_top signoff run signoff/ctr_pool.toml --only lock,design,bench,coverage,mutants --out "$out/pool_function"
 step function_bank signoff run signoff/ctr_bank.toml --only lock,design,bench --out "$out/bank_function"
 step function_index signoff run signoff/ctr_index.toml --only lock,design,bench --out "$out/index_function"
 
-step flow_bank_to_placement wait $flow
+flow_result() {
+  wait $flow
+  local status=$?
+  tail -40 "$out/flow.log"
+  return $status
+}
+step flow_bank_to_placement flow_result
 step early_bank signoff run signoff/ctr_bank.toml --early build/ctr_bank/4_place.odb --out "$out/bank_early"
 step early_index signoff run signoff/ctr_index.toml --early build/ctr_index-a/1_synth.v --out "$out/index_early"
 step early_top signoff run signoff/ctr_pool.toml --early build/ctr_pool-a/1_synth.v --out "$out/pool_early"

@@ -1,0 +1,65 @@
+Bank partition: clock tree, routing and the first sign-off run
+==============================================================
+
+Runs: ``make -o build/ctr_bank/4_place.odb build/ctr_bank/6_final.odb`` on
+the 86.400-um bank of commit ``6d68e7d`` (the ``-o`` kept the placement fixed
+while the place scripts were still being edited), then
+``signoff run signoff/ctr_bank.toml``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cause found
+     - Fix
+     - Before, after
+   * - Tree 1
+     - The memories were clocked about 60 ps before the registers.
+     - Feed them one level above the register tree's leaves; repair setup,
+       then hold, then setup again.
+     - Setup -46.1 to +19.1 ps, hold buffers 1,490 to 406
+   * - Global route 1 (adjustment 0.25, clock on M4 and M5)
+     - Wires forced over the memories, where M2 to M4 have no room.
+     - Adjustment 0.10, clock on M2 to M5, the memory clock buffer beside
+       the tree.
+     - Congestion entries 3,024 to 16 in a trial; no overflow in the stage
+   * - Detailed route 1
+     - ``DRT-0255`` on 33 nets, "no pins on routing grid": the memories sat
+       24 nm off the M4 track grid.
+     - Each memory moves onto the track grid with its grid vias.
+     - Router errors 33 to 0
+   * - Final run
+     -
+     -
+     - Global route without overflow; setup -15.5 to +22.7 ps and hold
+       -13.5 to +9.7 ps after route repair; no detailed-route violations;
+       54.1% utilization
+
+The tree took about a minute, global route and repair 1.5 minutes, detailed
+routing 25 minutes and the sign-off run 232 s, on 8 threads.
+
+Sign-off
+--------
+
+Figures of the run: setup +30.0 ps at SS, hold +6.7 ps at FF, no DRC marker,
+no router violation, LVS clean, 11,908 cells and 1,746.9 um² of cell area,
+static drop 0.757% (limit 0.8%), clock latency 262 ps, skew 52 ps, port skew
+19.6 ps. The verdict was SIGNOFF FAIL on four checks:
+
+* ``clocks``: at TT, 12 of 2,002 register clock pins have a 66.5-ps slew
+  against the kit's 60 ps. They hang on one leaf buffer (a BUFx12 driving 14
+  flops of sub-bank 3) whose cluster spreads wider than the 20-um sink
+  clustering asked for, on M2 and M3 wires that are two to two and a half
+  times as resistive as the M5 the tree builder assumes. Next run: route the
+  clock on M4 and M5, or split that leaf.
+* ``coverage`` (branches 86% of the bank's own RTL against 90%) and
+  ``mutants`` (50% against 85%, 65% against 70% in control logic): mutants
+  drawn in the bank alone fall mostly in the update queue's occupancy logic
+  and the wide result registers, which the top's traffic never reaches (see
+  the first bench pass).
+* ``record``: the figures had no row in ``runs/signoff.csv`` yet.
+
+The hold slack of 6.7 ps is thin against the 4 to 6 ps that flat timing at
+the top may take away; the next run raises the hold margins. The memories are
+clocked 40 to 110 ps after the registers, which costs about 1,900 hold
+buffers.

@@ -9,7 +9,7 @@ sub-banks in four bank partitions, where a read-add-write pipeline adds them to
 profiles over APB4. The block is implemented in ASAP7 at 1.0 GHz in three levels:
 the top `ctr_pool`, one `ctr_index` partition and four copies of `ctr_bank`.
 
-![Placement of the top, revision A](runs/ctr_pool-a_place.png)
+![Placement of the top, revision A: the index on the west, four banks, the top's logic in the channels](runs/ctr_pool-a_place.png)
 
 The specification is in `doc/plan.rst` (design, pipeline, credit loops, resets,
 floorplan and sizes), `doc/interface.rst` (ports and registers) and
@@ -17,25 +17,28 @@ floorplan and sizes), `doc/interface.rst` (ports and registers) and
 
 ## Status
 
-**Not signed off.** The RTL, the bench and the flow through placement exist for every
-level. Routing, GDS and a complete `signoff run` have not been done at any level yet,
-so no level has a SIGNOFF PASS. Open items are in `signoff/pending`.
-
-Figures below come from commit `COMMIT` unless a row names another run.
+**Not signed off.** Every level is placed at full size on its designed floorplan, and
+the bank partition is routed, streamed to GDS and through a complete `signoff run`,
+which fails only on clock slew at TT, the bank's own coverage and mutants, so it is not
+signed off either. The index and the top are placed only; their routing, GDS and
+sign-off runs are the next work, and the RTL is not frozen yet. Every open item is in
+`signoff/pending` with its figure. Each figure below names the run that gave it; the
+run table in `runs/README.rst` gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.000 ns at SS, 0.63 V, 100 C, 5% OCV | placement: see below | `runs/README.rst` |
-| Sustained rate | at least 99% of the peak | 100% (16,000 updates per 1,000 cycles, peak 16 per cycle) | bench `test=workload` |
+| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +30 ps at sign-off; at placement bank +70 ps, index -0.1 ps, top -109 ps | `runs/bank_backend.rst`, `runs/top_placement.rst` |
+| Hold at FF, 8 ps uncertainty | no negative slack | bank +6.7 ps at sign-off; index and top not run | `runs/bank_backend.rst` |
+| Sustained rate | at least 99% of the peak | 100% (16,000 updates per 1,000 cycles, peak 16 per cycle) | bench `test=workload`, `runs/bench_first_pass.rst` |
 | Latency, accepted to counter written | at most 11 cycles without contention | 10 from an empty queue and after a repaid conflict; 11 for the group that waited on a read-and-clear | `scripts/latency/run.sh` |
-| Placed setup slack at SS (trial target -50 ps) | 0 at sign-off | PLACE_SLACK | `runs/README.rst` |
-| Utilization | bank 54%, index 42% (48% in revision B) | UTIL | `scripts/check_floorplan.tcl` at placement |
-| Channels between partitions | at most 12 um, at most 60% per segment | CHANNELS | `scripts/check_floorplan.tcl` |
+| Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% routed (50.1% placed); index 41.7% placed | `runs/bank_backend.rst`, `runs/index_congestion.rst` |
+| Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um, densest segment 53.8% | `runs/top_placement.rst` |
+| Outline | about twice as wide as tall | 317.952 x 192.240 um (1.65 to 1, see the plan) | `doc/plan.rst`, Floorplan |
 | SLVT share | at most 35% of cells | bank 20%, index 17%, top 18% at synthesis | `runs/first_synthesis.rst` |
-| Bench coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.5% branches, 90% and 95% | `runs/bench_first_pass.rst` |
+| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | bank 0.757%; index and top not run | `runs/bank_backend.rst` |
+| DRC and LVS | clean | bank clean; index and top not run | `runs/bank_backend.rst` |
+| Bench coverage and mutants (top) | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.5% branches, 90% and 95% | `runs/bench_first_pass.rst` |
 | Cells | about 111,000 placed | 79,799 at synthesis with `SUBBANKS` = 4, the largest legal value | `runs/first_synthesis.rst` |
-| Static IR drop | 3% per rail, both levels added | not run | |
-| Timing at FF (hold), routing, DRC, LVS | clean | not run | |
 
 ## Building
 
@@ -72,10 +75,10 @@ check on the placed bank and on a bad input that must fail.
 |---|---|
 | `scripts/check_floorplan.tcl` | utilization, pin sides, layers and order, memory orientation and keep-outs, partition origins on the site, track and row grids, channel widths and segment budgets, placement legality, supplies, scan chains |
 | `scripts/latency/run.sh` | accepted to counter written, from an empty queue, after a conflict and after a read-and-clear |
-| `scripts/xprop/run.sh` | no control output unknown after reset (Icarus, four-state) |
+| `scripts/xprop/run.sh` | no control output unknown after reset (Icarus, four-state); fails its first item, since Icarus 13 does not accept two RTL files, and runs its checks on the Yosys elaboration instead |
 | `scripts/scan_shift/run.sh` | a pattern shifted through every chain of a netlist |
 
-Each has a bad input in `tests/cases/` on which it fails.
+Each has a bad input in `tests/cases/` on which it fails. Flat timing across the levels and the sum of the two levels' IR drops, which the plan also gives to project scripts, are not written yet.
 
 ## Layout
 
