@@ -1,4 +1,4 @@
-# Floorplan helpers shared by the three levels
+# Floorplan procedures shared by the three levels
 
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]

@@ -1,4 +1,4 @@
-# Helpers of the stages from the clock tree to the final layout
+# Procedures of the stages from the clock tree to the final layout
 
 proc report_floating_supplies {} {
   set count 0

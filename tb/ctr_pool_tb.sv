@@ -1057,7 +1057,7 @@ module ctr_pool_tb;
     run_op(OP_CORE_SIDE_COMMAND);
   endtask
 
-  // Script helpers
+  // Script procedures
   function automatic desc_t make_desc(int p_prof, logic [META_W-1:0] p_meta, int p_len);
     desc_t d;
     d.valid = 1;
