@@ -46,3 +46,8 @@ reason = "scan flip-flops are swapped in at the floorplan and the chains are sti
 what = "unread_input"
 names = ["test_mode"]
 reason = "the clock gates take their test enable from scan_en, so nothing in the partition reads test_mode; the port stays in the fixed port list"
+
+[[extra_bench]]
+top = "ctr_bank_tb"
+files = ["tb/macros/fakeregfile_128x64.sv", "tb/ctr_bank_tb.sv"]
+plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=carry"]

@@ -65,7 +65,7 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 It runs `signoff run --only lock,design,bench` on every level with coverage and
 mutants at the top, the bank's flow through placement, `signoff run --early` on every
 level, the latency check, scan shift through the bank's chains, and the floorplan
-check on the placed bank and on a bad input that must fail.
+check on the placed bank and on a bad input that must fail. It took about 8 minutes on 15 cores from an empty build folder.
 
 ## Project checks
 
