@@ -51,8 +51,7 @@ rule for idle memory pins. Four survived:
        The top sends an update only with a credit and takes the read-and-clear
        slot from its own send slot, so in the engine as built the queue never
        holds more than one update, and no stimulus at the ports reaches this
-       logic. The bank's own scratch bench, which is not part of the
-       project, filled the queue.
+       logic.
    * - 27, bit 46 of the read-and-clear packet result stuck at 0
      - Reaching 2^46 packets needs about 2^46 / 16 cycles of traffic. This is
        the long-counter case that the bars allow for.
@@ -64,3 +63,21 @@ rule for idle memory pins. Four survived:
 
 These are listed as known weaknesses of the bench. The design was not changed
 to remove them.
+
+Bank bench
+----------
+
+The bank's own sign-off run (``signoff/ctr_bank.toml``) draws its mutants and
+counts its coverage in the bank's RTL alone, where the top bench reached 86%
+of branches and 50% of mutants. An extra bench of the bank,
+``tb/ctr_bank_tb.sv``, written from Interface, drives what the top never does
+but the interface allows (updates during the sweep, late credits,
+read-and-clears with updates queued, 66,000 cycles of 65,532-byte updates).
+With it, ``--only design,bench,coverage,mutants`` at commit ``f66df58`` gave
+100% of lines and branches and 30 of 30 mutants (20 of 20 in control logic).
+A second draw (``--seed 2``) caught 27 of 30; the survivors are a clock
+gate's test enable (power only), bit 22 of sub-bank 1's written value on a
+forward from two operations back (a real gap: the A, B, A pattern with that
+bit set runs on sub-bank 2 only), and the sweep's entry order. An extra bench
+does not count at a release, so the top bench's own figures still bind
+there.
