@@ -110,3 +110,13 @@ this folder, each named after its subject.
      - 0
      - 1,747
      - ``bank_backend.rst``
+   * - ``ctr_bank``, clock slew trial (not adopted)
+     - ``f66df58`` with two settings changed
+     - detailed route
+     - +19.9 (route repair)
+     - 0
+     - +9.7
+     - 0
+     - 1
+     - 1,752
+     - ``bank_backend.rst``

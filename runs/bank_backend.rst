@@ -63,3 +63,18 @@ The hold slack of 6.7 ps is thin against the 4 to 6 ps that flat timing at
 the top may take away; the next run raises the hold margins. The memories are
 clocked 40 to 110 ps after the registers, which costs about 1,900 hold
 buffers.
+
+Clock slew trial
+----------------
+
+A trial against the slew miss clustered the tree's sinks more tightly
+(``-sink_clustering_size 8 -sink_clustering_max_diameter 12`` in place of 10
+and 20) and kept clock wires on M4 and M5. Global routing had no overflow and
+route repair reached setup +19.9 ps and hold +9.7 ps, but detailed routing
+stopped at its 20-iteration cap with one violation left::
+
+    [INFO DRT-0199]   Number of violations = 1.
+
+The trial was not adopted and the clock slew was not measured on it, so the
+miss stays listed. The next run takes the same settings with the ECO stage
+for the last violation.
