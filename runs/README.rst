@@ -200,3 +200,23 @@ this folder, each named after its subject.
      -
      - 4,542
      - ``top_clock_tree.rst``
+   * - ``ctr_index-a``, run 7 (48% density)
+     - ``be9d98d``
+     - detailed route
+     - -30.1 (route repair)
+     - -657.2
+     - -27.9
+     - 0
+     - 345
+     - 3,274 (tree)
+     - ``index_route.rst``
+   * - ``ctr_pool-a``, trial 7 (row channel at 55%)
+     - ``8ae3f24``
+     - global-route repair (not finished)
+     - -447.2 (global route)
+     - -116,869
+     - -199.6
+     - 0 (1,047 in the estimate)
+     -
+     - 4,476 (tree)
+     - ``top_clock_tree.rst``

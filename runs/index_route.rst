@@ -54,7 +54,12 @@ their global-route database and reports.
      - Detailed routing did not converge in the time: 19,284 violations after
        its first pass, 843 after 15 iterations (about 8 minutes each), spread
        over M2 to M5 as shorts and end-of-line keep-outs
-     - See below
+     - 48% target density and routability-driven placement (``be9d98d``)
+   * - 7 (``be9d98d``)
+     - setup -30.1 ps, hold -27.9 ps
+     - Detailed routing converged faster but not to zero in the time: see
+       below
+     - Open
 
 After its tree, run 6 held 3,265.0 um² of cells and 89.1 um² of taps, 42.8%
 of the core, with setup +22.8 ps and hold +13.6 ps.
@@ -63,3 +68,115 @@ Run 1 also showed that the global routing overflow of 116 to 178 left at
 placement is gone once the route stage's layer adjustment of 0.10 applies
 (placement estimates with 0.25): the route stage's global route ended with
 no overflow on any layer, M2 to M4 at 39 to 41% and M5 at 18%.
+
+Detailed routing, runs 6 and 7
+------------------------------
+
+Run 6's detailed route was run again in a scratch session from its global-route
+database for two iterations, with a violation report after each. 70% of the
+8,273 violations left after the second iteration lay in x 70 to 100 um, y 60 to
+120 um, east of the middle between the tables. The cells there (x 70 to 95,
+y 70 to 115) filled 704 of 1,125 um² (63%) after global-route repair: the
+staging registers of all eight stages, 582 HB4xp67 hold buffers, 523 BUFx12f
+and BUFx16f and 301 BUFx2. The late iterations ran nearly on one thread
+(about 24 minutes of CPU time in 20 minutes), the mark of a few hard regions.
+
+Run 7 places the index at a target density of 48% instead of 60%, with
+routability-driven global placement (``flow/ctr_index/place.tcl``). After its
+tree the same area held 623 um² (55%). Setup was +3.7 ps and hold -6.8 ps
+after the tree's repair. On the global-route wires setup was -119.5 ps and hold
+-30.0 ps; repair reached +15.0 ps setup, and hold repair stopped at -2.1 ps
+(``RSZ-0064``, 8 buffers). After legalization and incremental global routing
+the stage read -30.1 ps and -27.9 ps, inside this pass's gate. Global routing
+had no overflow.
+
+Violations after each detailed-route iteration (run 6 was stopped during its
+16th; run 7 ran all 21):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+     - 19
+     - 20
+   * - Run 6
+     - 19,284
+     - 8,736
+     - 8,273
+     - 3,543
+     - 2,971
+     - 2,330
+     - 2,175
+     - 2,054
+     - 1,916
+     - 1,631
+     - 1,213
+     - 1,010
+     - 990
+     - 905
+     - 843
+     - 830
+     -
+     -
+     -
+     -
+     -
+   * - Run 7
+     - 16,018
+     - 6,059
+     - 5,755
+     - 2,147
+     - 1,400
+     - 1,074
+     - 890
+     - 684
+     - 638
+     - 571
+     - 477
+     - 434
+     - 418
+     - 373
+     - 349
+     - 296
+     - 296
+     - 1,873
+     - 431
+     - 374
+     - 345
+
+Run 7's detailed route ended after its 21st iteration (0 to 20) with 345
+violations, 2 hours 28 minutes after the stage began on 8 threads (about 4 to 10
+minutes an iteration after the third): 146 end-of-line keep-outs, 99 shorts, 29
+metal spacings, 28 cut spacings, on M4 (137), M3 (81), M2 (71), M5 (22) and the
+vias. 340 of them lie in x 90 to 100 um, y 110 to 130 um, at the south-east
+corner of the north tables, where their pin edge's hold buffers meet the
+staging cells. The routed database (``6_route.odb``) exists; the ECO stage, which
+would repair timing on the extracted wires and route again, has not run on it.
+The layout was taken to fill and GDS without the ECO stage
+(``make ctr_index-a-finish ECO_RUNS="ctr_bank ctr_index-b"``), only for the
+picture; the run that ``make`` builds goes through the ECO stage, so that GDS is
+not the release layout and had no sign-off run.
+
+``ctr_index-a_route7.png`` is that layout (run 7, routed, no ECO stage): logic
+purple, flops blue, buffers green, clock gates red, the four tables grey. The
+green wedges are the hold buffers on the tables' pin edges; the violations
+stand where the north wedge's lower end meets the staging cells' buffers.

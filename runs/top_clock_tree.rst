@@ -48,7 +48,12 @@ named.
        tree stage)
      - -124.8 ps, -88.4 ps; after repair -23.3 ps, +14.7 ps
      - Global routing: see below
-     - Not yet found
+     - Row channel at 55% density in global placement (``8ae3f24``)
+   * - 7 (``8ae3f24``, the same views)
+     - -138.4 ps, -39.0 ps; after repair -23.5 ps, +15.0 ps
+     - Global routing without overflow, but timing on its wires far off, and
+       its repair had not finished: see below
+     - Open
 
 At placement the fifth trial held 4,179 um² of cells and 182 um² of taps at
 85.9% of the die (partitions counted as used), against 93.7% before the
@@ -69,10 +74,37 @@ no routed database.
 
 Of the 8,069 congested gcells in the estimate, 5,733 lie over the west bank
 column (banks 0 and 2) and the row channel between them, 2,200 over the east
-bank column, and about 130 in the spine and the column channel. Over a bank
-only M6 runs east-west, and the wide buses between the spine (merge and head
-register), the column channel (skid storage) and the east banks' crossbar
-registers cross the west banks there. The M8 straps' vias down to the banks'
-M5 straps also pass through M6 every 9.6 um. The next floorplan has to keep
-those buses off the banks: the skid storage beside the head in the spine and
-the strips, or wider pitches for the M8 drops over the banks.
+bank column, and about 130 in the spine and the column channel. The record
+first put this down to wide buses between the spine and the column channel
+crossing the west banks. A count on trial 6's placed database does not bear
+that out: only 36 nets have pins on both sides of the west bank column. The
+congested gcells lie within 20 um of the row channel (y 80 to 125 um, the
+channel being 98.3 to 109.1 um) and between x 170 and 240 um, around the
+crossing of the row and column channels. 4,484 of them are M6 gcells with a
+capacity of three tracks, where the M8 straps' vias pass down to the banks'
+M5 straps. The row channel there was packed with the bank-facing logic (464
+BUFx6f, about 1,200 OA22, OA211 and NAND2 cells), so its own M2 and M4 were
+full and its nets spilled onto the M6 over the banks beside it.
+
+Trial 7: the row channel at 55%
+-------------------------------
+
+Trial 7 (``8ae3f24``, same views as trial 6) puts a partial blockage at 55%
+over the row channel for global placement and repair, and removes it before
+the first legalization, which would take it as a full blockage
+(``DPL-0036``; a first try that kept it failed there).
+
+- Placement: setup -16.5 ps after legalization (trial 6: -56.4 ps). The
+  congestion estimate overflowed by 1,047 (M6 835, M4 120, M2 72), against
+  13,939.
+- Tree: -138.4 ps and -39.0 ps; after repair -23.5 ps and +15.0 ps, with
+  4,475.7 um² of cells (86.3% of the die, partitions counted), and the same
+  ``pipe0_valid`` miss as trial 6.
+- Route stage: global routing ended with no overflow on any layer after 34
+  extra iterations and 28 minutes (M2 to M5 at 30 to 39%, M6 13%, M7 16%),
+  659,183 um of wire. Timing on its wires was far off: setup -447.2 ps, hold
+  -199.6 ps. Design repair on those wires then ran for 70 minutes on one
+  thread without printing a line past its start (29,804 nets to visit), and
+  was stopped at the end of the session, so the trial left no global-route
+  database. Why the timing fell so far from the tree's estimate was not
+  found: the paths were not read.
