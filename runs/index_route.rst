@@ -169,8 +169,12 @@ minutes an iteration after the third): 146 end-of-line keep-outs, 99 shorts, 29
 metal spacings, 28 cut spacings, on M4 (137), M3 (81), M2 (71), M5 (22) and the
 vias. 340 of them lie in x 90 to 100 um, y 110 to 130 um, at the south-east
 corner of the north tables, where their pin edge's hold buffers meet the
-staging cells. The routed database (``6_route.odb``) exists; the ECO stage, which
-would repair timing on the extracted wires and route again, has not run on it.
+staging cells. The routed database (``6_route.odb``) exists. The ECO stage was started on
+it at the end: on the extracted wires setup read -9.8 ps and hold -7.2 ps at
+their corners, against -30.1 ps and -27.9 ps on the global-route wires. Its
+repairs gave +10.5 ps setup and -44.7 ps hold on its own estimate, and its
+detailed route began at 10,388 violations; it was stopped in its second
+iteration, so the ECO stage has not finished on this database.
 The layout was taken to fill and GDS without the ECO stage
 (``make ctr_index-a-finish ECO_RUNS="ctr_bank ctr_index-b"``), only for the
 picture; the run that ``make`` builds goes through the ECO stage, so that GDS is
