@@ -66,15 +66,17 @@ $(foreach run,$(filter %-a %-b,$(RUNS)),$(eval $(call copy_rules,$(run),$(call l
 # The top reads the partitions' views as well.
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
 BACKEND_SCRIPTS := flow/route_util.tcl
-SHARED_SCRIPTS := $(filter-out $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS) flow/synth.tcl flow/abstract.tcl,$(wildcard flow/*.tcl flow/*.py))
+SHARED_SCRIPTS := $(filter-out $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS) flow/synth.tcl flow/abstract.tcl flow/eco_vt.tcl,$(wildcard flow/*.tcl flow/*.py))
 views = build/$(1)/$(2).lef build/$(1)/$(2)_slow.lib build/$(1)/$(2)_fast.lib build/$(1)/$(2)_typical.lib
 
+# Arguments: run, stage, input database, output database, extra inputs, extra settings, and a
+# script in place of the stage's own
 define stage_rules
-build/$(1)/.$(2).stamp: flow/$(2).tcl $$($(1)_INPUTS) $(5) build/$(1)/$(3) FORCE
-	$$(call stamp,$$($(1)_ENV)$(if $(6), $(6)),flow/$(2).tcl $$($(1)_INPUTS) $(5) build/$(1)/$(3))
+build/$(1)/.$(2).stamp: $(or $(7),flow/$(2).tcl) $$($(1)_INPUTS) $(5) build/$(1)/$(3) FORCE
+	$$(call stamp,$$($(1)_ENV)$(if $(6), $(6)),$(or $(7),flow/$(2).tcl) $$($(1)_INPUTS) $(5) build/$(1)/$(3))
 
 build/$(1)/$(4): build/$(1)/.$(2).stamp
-	$$($(1)_ENV) $(6) openroad -exit -no_init -threads $(THREADS) flow/$(2).tcl 2>&1 | tee build/$(1)/$(basename $(4)).log
+	$$($(1)_ENV) $(6) openroad -exit -no_init -threads $(THREADS) $(or $(7),flow/$(2).tcl) 2>&1 | tee build/$(1)/$(basename $(4)).log
 endef
 
 define run_rules
@@ -96,8 +98,13 @@ $(foreach run,$(RUNS),$(eval $(call run_rules,$(run),$(call level,$(run)),$(call
 
 # Clock tree, routing and the final layout
 # The runs in ECO_RUNS go through the ECO stage, and their final stage reads its database.
+# The runs in VT_ECO_RUNS take the threshold-only ECO (flow/eco_vt.tcl) in its place: the
+# index's routed database is too crowded at its worst corner for the ECO stage's buffers and
+# moves, whose repairs run on wire-load models (see the script).
 ECO_RUNS ?= ctr_bank ctr_index-a ctr_index-b
+VT_ECO_RUNS ?= ctr_index-a ctr_index-b
 eco = $(if $(filter $(1),$(ECO_RUNS)),1,0)
+eco_script = $(if $(filter $(1),$(VT_ECO_RUNS)),flow/eco_vt.tcl)
 routed_db = $(if $(filter 1,$(call eco,$(1))),6_eco.odb,6_route.odb)
 
 define backend_rules
@@ -109,7 +116,7 @@ $(1)-finish: build/$(1)/6_final.odb build/$(1)/6_final.gds
 
 $(call stage_rules,$(1),cts,4_place.odb,5_cts.odb,$(BACKEND_SCRIPTS))
 $(call stage_rules,$(1),route,5_cts.odb,6_route.odb,$(BACKEND_SCRIPTS))
-$(call stage_rules,$(1),eco,6_route.odb,6_eco.odb,$(BACKEND_SCRIPTS))
+$(call stage_rules,$(1),eco,6_route.odb,6_eco.odb,$(BACKEND_SCRIPTS),,$(call eco_script,$(1)))
 $(call stage_rules,$(1),finish,$(call routed_db,$(1)),6_final.odb,$(BACKEND_SCRIPTS),$(if $(filter 1,$(call eco,$(1))),ECO=1))
 build/$(1)/6_final.gds: build/$(1)/6_final.odb
 endef

@@ -1,0 +1,172 @@
+set ::clock_tree_built 1
+# Threshold-only ECO on the routed database, judged on the extracted wires
+# The resizer keeps its own parasitics and does not take a read SPEF: in the ECO stage its
+# repairs ran on wire-load models (EST-0027), which on the index read -60.7 ps of hold where
+# the extracted wires gave -7.2 ps, and their hold buffers and moves sent 446 nets back to
+# the detailed router, which restarted at 10,388 violations. This stage changes only cells'
+# threshold flavours. The three flavours share their footprints and pin shapes, so no cell
+# moves and no wire changes, and each change is judged on the same extracted parasitics that
+# found it. Sign-off judges the result again on its own extraction.
+set ::env(CORNERS) {slow fast typical}
+source flow/common.tcl
+read_db $::env(BUILD)/6_route.odb
+source flow/floorplan_util.tcl
+source flow/place_util.tcl
+source flow/route_util.tcl
+
+set reports $::env(BUILD)/reports
+file mkdir $reports
+global_connect
+
+# Parasitics, extracted in a session of their own as in the ECO stage
+set spef $::env(BUILD)/6_route.spef
+set file [open $::env(BUILD)/6_route_extract.tcl w]
+puts $file "read_db $::env(BUILD)/6_route.odb
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms
+}
+define_process_corner -ext_model_index 0 extracted
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef"
+close $file
+exec openroad -exit -no_init -threads $::env(THREADS) $::env(BUILD)/6_route_extract.tcl >& $::env(BUILD)/6_route_extract.log
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $spef
+}
+report_stage_timing "before the ECO"
+
+# Flavours from slowest to fastest, and a cell's flavour from its master's name
+set flavours {R L SL}
+proc flavour_of {inst} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    return $flavour
+  }
+  return ""
+}
+
+# The master in the next flavour up (+1, faster) or down (-1, slower), or NULL
+proc next_master {inst step} {
+  set flavour [flavour_of $inst]
+  if {$flavour eq ""} {
+    return NULL
+  }
+  set position [expr {[lsearch $::flavours $flavour] + $step}]
+  if {$position < 0 || $position >= [llength $::flavours]} {
+    return NULL
+  }
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] "_ASAP7_75t_[lindex $::flavours $position]" name
+  return [[ord::get_db] findMaster $name]
+}
+
+# Share of cells in the fastest flavour, which the plan bounds; counted once, then kept
+# up to date by swap
+set cells_flavoured 0
+set cells_slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[flavour_of $inst] ne ""} {
+    incr cells_flavoured
+    if {[flavour_of $inst] eq "SL"} {
+      incr cells_slvt
+    }
+  }
+}
+proc slvt_share {} {
+  return [expr {100.0 * $::cells_slvt / max($::cells_flavoured, 1)}]
+}
+proc swap {inst master} {
+  if {[flavour_of $inst] eq "SL"} {
+    incr ::cells_slvt -1
+  }
+  $inst swapMaster $master
+  if {[flavour_of $inst] eq "SL"} {
+    incr ::cells_slvt
+  }
+}
+
+# Cells that drive a path's pins, in path order, clock pins and ports left out
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[lsearch -exact $cells $inst] < 0} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc wns {min_max} {
+  return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+}
+
+set setup_margin 5.0
+set hold_margin 3.0
+set slvt_bound 34.0
+
+# Whether a swap one flavour faster (step 1) or slower (step -1) stands, given the worst
+# slacks before it. A faster cell can break hold on the paths through it; a slower one must
+# keep setup above its margin or no worse than before, and hold no worse.
+proc swap_stands {step before_max before_min} {
+  if {$step > 0} {
+    return [expr {[wns min] >= min($before_min, 0.0)}]
+  }
+  return [expr {[wns max] >= min($before_max, $::setup_margin) && [wns min] >= $before_min}]
+}
+
+# Passes over the failing paths, the worst first: each cell on them moves one flavour in the
+# step's direction where that stands, faster ones only while the SLVT share stays under its
+# bound. Returns the number of cells changed.
+proc swap_passes {min_max corner margin step label} {
+  set total 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set paths [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 200 \
+      -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    if {[llength $paths] == 0} {
+      break
+    }
+    # A swap updates the timing and frees the paths, so their cells are read first.
+    set cell_lists [lmap path $paths {path_cells $path}]
+    set changed 0
+    foreach cells $cell_lists {
+      foreach inst $cells {
+        set master [next_master $inst $step]
+        if {$master eq "NULL" || ($step > 0 && [flavour_of $inst] eq "L" && [slvt_share] >= $::slvt_bound)} {
+          continue
+        }
+        set old [$inst getMaster]
+        set before_max [wns max]
+        set before_min [wns min]
+        swap $inst $master
+        if {![swap_stands $step $before_max $before_min]} {
+          swap $inst $old
+          continue
+        }
+        incr changed
+      }
+    }
+    incr total $changed
+    puts [format "%s pass %d: %d cells one flavour %s, setup WNS %.1f ps, hold WNS %.1f ps" \
+      $label $pass $changed [expr {$step > 0 ? "faster" : "slower"}] [wns max] [wns min]]
+    if {$changed == 0} {
+      break
+    }
+  }
+  return $total
+}
+
+# Setup at the slow corner first, then hold at the fast corner.
+set swaps_up [swap_passes max slow $setup_margin 1 setup]
+set swaps_down [swap_passes min fast $hold_margin -1 hold]
+puts [format "threshold swaps: %d faster, %d slower; SLVT share %.1f%%" $swaps_up $swaps_down [slvt_share]]
+report_stage_timing "after the ECO"
+
+report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/6_eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/6_eco_hold.rpt
+report_utilization $reports/6_eco_util.rpt
+write_db $::env(BUILD)/6_eco.odb
