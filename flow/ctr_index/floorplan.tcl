@@ -10,7 +10,7 @@
 # buses to and from all four tables (256 bits out, 4 x 256 back), so it gets the
 # most room: equal channels of 31 um overflowed by about 37,000 at global route.
 set table_master fakeram7_64x256
-set table_halo_pins 1.080
+set table_halo_pins 3.240
 set table_halo 0.540
 set tap_step 40
 
