@@ -220,3 +220,43 @@ this folder, each named after its subject.
      -
      - 4,476 (tree)
      - ``top_clock_tree.rst``
+   * - ``ctr_index-a``, run 7, threshold-only ECO, sign-off
+     - ``7994a0a``
+     - sign-off
+     - +7.2
+     - 0
+     - -3.1
+     -
+     - 345
+     - 3,411
+     - ``index_route.rst``
+   * - ``ctr_pool-a``, trial 7 again, global route read
+     - ``8ae3f24``
+     - global route
+     - -447.2
+     - -116,869
+     - -199.6
+     - 0
+     -
+     - 4,476 (tree)
+     - ``top_clock_tree.rst``
+   * - ``ctr_pool-a``, trial 8 (0.4-um M8 straps)
+     - ``d27f8b7`` and one change
+     - placement
+     - -13.3
+     - -72.8
+     -
+     - 850 (estimate)
+     -
+     -
+     - ``top_clock_tree.rst``
+   * - ``ctr_index-a``, run 8 (3.24-um pin-side keep-out), sign-off
+     - ``de3b696``
+     - sign-off
+     - +12.1
+     - 0
+     - +3.5
+     - 0
+     - 288
+     - 3,376
+     - ``index_route.rst``

@@ -57,8 +57,15 @@ their global-route database and reports.
      - 48% target density and routability-driven placement (``be9d98d``)
    * - 7 (``be9d98d``)
      - setup -30.1 ps, hold -27.9 ps
-     - Detailed routing converged faster but not to zero in the time: see
-       below
+     - Detailed routing converged faster but not to zero in the time: 345
+       violations, 340 of them at the north-east table's south-east corner
+       (see below)
+     - 3.24-um keep-out on the tables' pin edges instead of 1.08 um
+       (``de3b696``)
+   * - 8 (``de3b696``)
+     - setup +14.9 ps, hold +0.4 ps
+     - 288 violations after 21 iterations, 275 of them still at that corner,
+       on the tables' read-data nets (see below)
      - Open
 
 After its tree, run 6 held 3,265.0 um² of cells and 89.1 um² of taps, 42.8%
@@ -69,7 +76,7 @@ placement is gone once the route stage's layer adjustment of 0.10 applies
 (placement estimates with 0.25): the route stage's global route ended with
 no overflow on any layer, M2 to M4 at 39 to 41% and M5 at 18%.
 
-Detailed routing, runs 6 and 7
+Detailed routing, runs 6 to 8
 ------------------------------
 
 Run 6's detailed route was run again in a scratch session from its global-route
@@ -91,7 +98,7 @@ the stage read -30.1 ps and -27.9 ps, inside this pass's gate. Global routing
 had no overflow.
 
 Violations after each detailed-route iteration (run 6 was stopped during its
-16th; run 7 ran all 21):
+16th; runs 7 and 8 ran all 21):
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +169,28 @@ Violations after each detailed-route iteration (run 6 was stopped during its
      - 431
      - 374
      - 345
+   * - Run 8
+     - 14,712
+     - 5,234
+     - 4,615
+     - 1,144
+     - 614
+     - 459
+     - 426
+     - 420
+     - 376
+     - 352
+     - 299
+     - 266
+     - 246
+     - 246
+     - 241
+     - 234
+     - 222
+     - 1,198
+     - 334
+     - 317
+     - 288
 
 Run 7's detailed route ended after its 21st iteration (0 to 20) with 345
 violations, 2 hours 28 minutes after the stage began on 8 threads (about 4 to 10
@@ -177,10 +206,84 @@ detailed route began at 10,388 violations; it was stopped in its second
 iteration, so the ECO stage has not finished on this database.
 The layout was taken to fill and GDS without the ECO stage
 (``make ctr_index-a-finish ECO_RUNS="ctr_bank ctr_index-b"``), only for the
-picture; the run that ``make`` builds goes through the ECO stage, so that GDS is
-not the release layout and had no sign-off run.
+picture.
 
 ``ctr_index-a_route7.png`` is that layout (run 7, routed, no ECO stage): logic
 purple, flops blue, buffers green, clock gates red, the four tables grey. The
 green wedges are the hold buffers on the tables' pin edges; the violations
 stand where the north wedge's lower end meets the staging cells' buffers.
+
+Threshold-only ECO
+------------------
+
+The ECO stage's repairs did not use the extracted wires. The resizer keeps its
+own parasitics and a read SPEF does not set them, so its repairs ran on
+wire-load models (``EST-0027``): hold read -60.7 ps where the extracted wires
+gave -7.2 ps. ``flow/eco_vt.tcl`` replaces the stage for the index. It moves cells
+on failing paths one threshold flavour faster for setup at SS or slower for
+hold at FF, and keeps a swap only where the other check gets no worse. The
+flavours share their footprints and pin shapes, so no cell moves and no wire
+changes, and each swap is judged on the same extracted wires. The bank keeps the
+ECO stage that it was signed off with.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Before (setup, hold)
+     - Swaps (faster, slower)
+     - After (setup, hold)
+   * - Run 7
+     - -9.8 ps, -7.2 ps
+     - 89, 14
+     - +5.2 ps, -5.9 ps
+   * - Run 8
+     - +2.3 ps, -3.6 ps
+     - 6, 6
+     - +12.1 ps, +3.5 ps
+
+Run 7's last hold miss (``tbl_valid`` into ``u_staging.tbl_ready``) is set by
+its capture clock, whose leaf buffer drives 90.9 ps of wire at FF, and no
+flavour swap reaches it.
+
+Run 8 and the first sign-off runs
+---------------------------------
+
+Run 8 (``de3b696``) triples the tables' pin-side keep-out from 1.08 to 3.24 um.
+After its tree it read +2.6 ps setup and -10.4 ps hold, on the global-route
+wires -67.2 ps and -23.7 ps, and after global-route repair +14.9 ps and +0.4 ps
+(run 7: -30.1 ps and -27.9 ps). Its detailed route took 2 hours 31 minutes and
+ended at 288 violations (112 end-of-line keep-outs, 79 shorts, M4 94, M2 84,
+M3 68). 275 of them still lie at the north-east table's south-east corner (x 90
+to 100 um, y 110 to 125 um), and most of them involve the tables' read-data
+nets. The keep-out gave the router more room but did not clear that
+corner.
+
+``signoff run signoff/ctr_index.toml`` ran on run 7 after the threshold-only
+ECO and then on run 8, the layout that ``make`` now builds. Run 8's figures are
+in ``signoff.csv``. The items still open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 8 at sign-off
+   * - Timing
+     - met in both modes: setup +12.1 ps, hold +3.5 ps (run 7: +7.2 ps, -3.1 ps)
+   * - Routing, DRC, LVS
+     - the router's 288 violations; 34 DRC hits in the 50 of 247 windows that
+       the deck ran on; 24 shorts. All but one DRC hit lie at the corner above
+   * - Clocks
+     - slew 135.2 ps at TT on 11 register clock pins (limit 60 ps); port
+       registers' skew 52.1 ps at SS (limit 50 ps, 8 of 703 over)
+   * - Electrical
+     - data slew up to 363.2 ps at SS on 16 pins (limit 320 ps)
+   * - Gate-level simulation
+     - ``test=both_resets`` fails from an all-ones start on the synthesized and
+       the final netlist; the random starts pass
+
+The other checks passed, among them equivalence, the power and IR-drop runs,
+the floorplan checks and, with the top bench's twelve runs, the mutants (30 of
+30 and 18 of 20 in control logic). The project's own floorplan check and scan
+shift (two chains, 2,049 flops) pass on run 8's final netlist.
+``ctr_index-a_final.png`` is run 8's final layout before fill.

@@ -108,3 +108,61 @@ the first legalization, which would take it as a full blockage
   was stopped at the end of the session, so the trial left no global-route
   database. Why the timing fell so far from the tree's estimate was not
   found: the paths were not read.
+
+Trial 7 on its global-route wires
+---------------------------------
+
+The route stage's global routing was run again on trial 7's tree-stage database
+in a scratch session (same settings, 6 threads, 38 minutes), this time with
+reports after it: paths, slews, clock skew, and each net's routed length beside
+the half-perimeter of its pins before routing. It gave the same figures, setup
+-447.2 ps and hold -199.6 ps.
+
+- The routes detour. 659,183 um of wire against 433,229 um of half-perimeter
+  over the 29,573 nets. Of the 5,772 two-pin nets longer than 5 um, 4,887 are
+  within 1.5 times their half-perimeter, and 384 are routed at more than 2.5
+  times it, 119 of them at more than 5 times. ``_14853_`` runs 553 um between
+  two pins 56 um apart in the row channel (x 190 and 246 um, y 107 um).
+- The detoured nets are signal nets of the skid queue's head and the bank-facing
+  logic in and around the row channel. 387 pins are over the 320-ps slew limit
+  (and 5 drivers over their capacitance limit),
+  at up to 1,689 ps; the same pins read 136 to 196 ps on the placement estimate.
+  These are the nets that the repair's design pass had to buffer; that each
+  buffered net is routed again inside a congested area may explain its stall,
+  but the stall itself was not traced.
+- The tree slowed with them. At the slow corner registers of the top's own
+  tree arrive at up to 820 ps (544 ps in the tree's estimate), while the
+  partitions' clock pins stay near their delay chains' values (bank 2 at
+  217.5 ps), so the setup skew into the banks reads 633 ps. The clock nets
+  run on M4 to M7 and share the congested gcells.
+- The placement estimate had already shown where: of its 848 overflowing
+  gcells all but a few are horizontal, 365 with a capacity of 3 tracks and 236
+  with none. Over a partition the only horizontal layer that the top can use
+  is M6, and under each M8 strap (0.8 um wide, a pair every 9.6 um) the via
+  stacks from the partitions' M5 straps to M8 take M6 out. The largest sums
+  lie over the east edge of the west banks and the column channel (x 200 to
+  240 um, y 80 to 170 um) and in the spine at y 50 to 70 um.
+
+So the global router removes the overflow by sending horizontal nets round the
+banks instead of across them. The cause is horizontal capacity where the row
+channel meets the column channel, not the tree. Detailed routing was not
+started on this: the design is far from the gate. Changes worth a trial at
+placement and global routing, with the detour count above as the measure:
+M5-to-M8 connections over the partitions only where the partitions' straps
+need them, so that M6 under the M8 straps is free for signals; and the
+bank-facing logic of the row channel moved towards the strips, so that fewer
+of its nets need to cross the column channel.
+
+Trial 8: narrower M8 straps, at placement
+-----------------------------------------
+
+To test the strap via stacks as the cause, trial 8 (scratch, on the index's run-7
+final views after its threshold-only ECO and the bank's final views) halved the
+top's M8 straps to 0.4 um at the same 9.6-um pitch and centres, and ran through
+placement. The global router's M6 resource over the die rose only from 720,666
+to 727,720 (1%), and the placement estimate's overflow went from 1,047 to 850
+(M6 835 to 641), with setup -13.3 ps after legalization (trial 7: -16.5 ps).
+Part of that change may come from the index's new views. The strap width is
+therefore not the lever on M6 capacity, and the change was not kept. Which
+shapes take M6 out over the partitions has still to be read from the
+database's blockages.

@@ -26,33 +26,36 @@ freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
 - `ctr_bank` is routed, streamed to GDS and **signed off**: `signoff run
   signoff/ctr_bank.toml` ended SIGNOFF PASS on the layout that `make` builds,
   ECO stage included (`runs/bank_backend.rst`).
-- `ctr_index-a` is placed at a 48% target density and has its clock tree. Its detailed
-  routing converges faster than at 60% but had not reached zero violations within this
-  pass; see `runs/index_route.rst` for the iterations and how far its sign-off got.
-- `ctr_pool-a` has no routed database. With its row channel placed at 55% density, a
-  trial's global routing ended without overflow, but its timing on those wires was
-  -447.2 ps setup and -199.6 ps hold, and their repair was stopped after 70 minutes
-  (`runs/top_clock_tree.rst`). Its sign-off run, flat timing and the summed IR drop have
-  therefore not run.
+- `ctr_index-a` is routed, streamed to GDS and has run through `signoff run`, which
+  ended SIGNOFF OPEN: 21 checks pass, timing among them (setup +12.1 ps, hold +3.5 ps,
+  after a threshold-only ECO on the extracted wires). Open are 288 detailed-route
+  violations at one table corner with the DRC hits and shorts that they make, clock
+  slew, data slew, and one gate-level run that fails from an all-ones start
+  (`runs/index_route.rst`).
+- `ctr_pool-a` has no routed database. A trial's global routing removed its overflow by
+  sending horizontal nets round the banks, which left -447.2 ps setup and -199.6 ps hold,
+  so detailed routing was not started; the cause is the horizontal capacity where the
+  row and column channels cross (`runs/top_clock_tree.rst`). The top's sign-off run,
+  flat timing and the summed IR drop have therefore not run.
 
 Every open item is in `signoff/pending` with its figure. Each figure below names the run
 that gave it; the run table in `runs/README.rst` gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +48.2 ps at sign-off; index +7.3 ps after global-route repair in run 6, -30.1 ps in run 7; top -23.3 ps after its tree (trial) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| Hold at FF, 8 ps uncertainty | no negative slack | bank +7.5 ps at sign-off; index +11.6 ps after global-route repair in run 6, -27.9 ps in run 7; top +14.7 ps after its tree (trial) | same |
+| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +48.2 ps and index +12.1 ps at sign-off; top -23.5 ps after its tree and -447.2 ps on its global-route wires (trial 7) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Hold at FF, 8 ps uncertainty | no negative slack | bank +7.5 ps and index +3.5 ps at sign-off; top +15.0 ps after its tree and -199.6 ps on its global-route wires (trial 7) | same |
 | Sustained rate | at least 99% of the peak | 100% (16,000 updates per 1,000 cycles, peak 16 per cycle) | bench `test=workload`, `runs/bench_first_pass.rst` |
 | Latency, accepted to counter written | at most 11 cycles without contention | 10 from an empty queue and after a repaid conflict; 11 for the group that waited on a read-and-clear | `scripts/latency/run.sh` |
-| Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% at sign-off; index 42.8% after its tree (runs 6 and 7) | `runs/bank_backend.rst`, `runs/index_route.rst` |
+| Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% and index 43.2% at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
 | Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um | `doc/plan.rst`, Floorplan |
 | Outline | about twice as wide as tall | 317.952 x 209.520 um built, 319.680 x 209.520 um derived (1.53 to 1, see the plan) | `doc/plan.rst`, Outline at RTL freeze |
 | SLVT share | at most 35% of cells | bank 20%, index 17%, top 18% at synthesis | `runs/first_synthesis.rst` |
-| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | bank 0.757%; index and top not run | `runs/bank_backend.rst` |
-| Clock slew | 60 ps at TT | bank 50.4 ps after the ECO stage | `runs/bank_backend.rst` |
-| DRC and LVS | clean | bank clean; index and top not run | `runs/bank_backend.rst` |
+| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | bank 0.757%, index 0.234% at sign-off; top not run | `runs/bank_backend.rst`, `runs/index_route.rst` |
+| Clock slew | 60 ps at TT | bank 50.4 ps; index 135.2 ps at sign-off (open) | `runs/bank_backend.rst`, `runs/index_route.rst` |
+| DRC and LVS | clean | bank clean; index 288 router violations, 34 DRC hits and 24 shorts at one table corner (open); top not run | `runs/bank_backend.rst`, `runs/index_route.rst` |
 | Bench coverage and mutants (top) | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.5% branches, 90% and 95% | `runs/bench_first_pass.rst` |
-| Cells | about 111,000 placed | bank 11,914 routed x 4, index 26,438 and top 28,833 after their trees: 102,927 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Cells | about 111,000 placed | bank 11,914 routed (x 4), index 27,232 routed, top 28,833 after its tree (trial): 103,721 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 
 ## Building
 
