@@ -81,3 +81,33 @@ forward from two operations back (a real gap: the A, B, A pattern with that
 bit set runs on sub-bank 2 only), and the sweep's entry order. An extra bench
 does not count at a release, so the top bench's own figures still bind
 there.
+
+Index sign-off and a race in the reset runs
+-------------------------------------------
+
+The index's sign-off run first judged its mutants on the workload run alone
+and caught 21 of 30. With all twelve runs of the top bench it caught 30 of 30,
+and 18 of 20 in control logic. The two survivors are the staging register's
+read clock-gate enable (``request_valid`` stuck at 1, which only keeps the
+gate open) and ``~sweeping`` stuck at 1 in the logic of ``swept``.
+
+The same runs brought a gate-level miss: ``test=both_resets`` failed from an
+all-ones start on the index's netlists. The cause is in the bench. After each
+reset the reset runs loaded their profiles again while traffic with stalls
+was running. Per Interface, section "Profile staging", a commit drops the
+pipeline's ``ready`` for one cycle, and the group credits may hold every
+``ready`` low in that same cycle. The bench then saw no gap, committed the
+model's entry 42 cycles late, and counted descriptors in between with the old
+entry (one extra update of 1,317 bytes on counter 18 in the failing
+gate-level run). The starting state only shifted the random stream. On the
+RTL, ``both_resets`` failed for 44 of 60 seeds from a zero start, and
+``core_reset`` for 15 of 30.
+
+``test=core_reset`` and ``test=both_resets`` now load profiles with traffic
+idle. With that, ``both_resets`` passed 60 of 60 seeds on the RTL and 15 of 15
+on the index's synthesized netlist, and ``core_reset`` 30 of 30 seeds.
+Commits under full conflict-free traffic are still checked by ``test=commit``,
+where every gap is visible. A commit whose gap falls in a cycle where the
+credits already hold every ``ready`` low is not checked by any run; that is a
+weakness of the bench, and its model would have to accept either entry while
+the cut cannot be seen.

@@ -278,11 +278,12 @@ in ``signoff.csv``. The items still open:
        registers' skew 52.1 ps at SS (limit 50 ps, 8 of 703 over)
    * - Electrical
      - data slew up to 363.2 ps at SS on 16 pins (limit 320 ps)
-   * - Gate-level simulation
-     - ``test=both_resets`` fails from an all-ones start on the synthesized and
-       the final netlist; the random starts pass
 
-The other checks passed, among them equivalence, the power and IR-drop runs,
+The first run on run 8 also failed one gate-level run, ``test=both_resets``
+from an all-ones start. That was a race in the bench's reset runs, which now
+load their profiles with traffic idle (``bench_first_pass.rst``). The run
+after that change ended SIGNOFF OPEN with only the items above open. The other
+checks passed, among them equivalence, the power and IR-drop runs,
 the floorplan checks and, with the top bench's twelve runs, the mutants (30 of
 30 and 18 of 20 in control logic). The project's own floorplan check and scan
 shift (two chains, 2,049 flops) pass on run 8's final netlist.

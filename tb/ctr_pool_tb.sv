@@ -1632,6 +1632,10 @@ module ctr_pool_tb;
     end
     core_side_command(1, "after the first core reset");
     check_after_core_reset(0);
+
+    // Profiles are loaded again with traffic idle. A commit's one-cycle ready gap can fall
+    // in a cycle where every ready is already low, and the model then cannot see the cut.
+    traffic = TRAFFIC_IDLE;
     steer_setup(2);
     traffic = TRAFFIC_STEER;
     clk_cycles(300);
@@ -1646,6 +1650,7 @@ module ctr_pool_tb;
     core_side_command(2, "right after the second sweep");
     core_side_command(1, "right after the second sweep");
     check_after_core_reset(1);
+    traffic = TRAFFIC_IDLE;
     steer_setup(2);
     traffic = TRAFFIC_STEER;
     clk_cycles(200);
@@ -1663,6 +1668,7 @@ module ctr_pool_tb;
     end
     core_side_command(4, "right after the third sweep");
     check_after_core_reset(2);
+    traffic = TRAFFIC_IDLE;
     steer_setup(2);
     traffic = TRAFFIC_STEER;
     clk_cycles(200);
@@ -1834,6 +1840,9 @@ module ctr_pool_tb;
       expect_results(0, 0, "result registers after both resets");
       wait_swept();
       check_after_core_reset(round);
+
+      // Profiles with traffic idle, as after a core reset
+      traffic = TRAFFIC_IDLE;
       steer_setup(2);
       conflict_pct = 20;
       valid_pct = 90;

@@ -27,11 +27,10 @@ freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
   signoff/ctr_bank.toml` ended SIGNOFF PASS on the layout that `make` builds,
   ECO stage included (`runs/bank_backend.rst`).
 - `ctr_index-a` is routed, streamed to GDS and has run through `signoff run`, which
-  ended SIGNOFF OPEN: 21 checks pass, timing among them (setup +12.1 ps, hold +3.5 ps,
+  ended SIGNOFF OPEN: 22 checks pass, timing among them (setup +12.1 ps, hold +3.5 ps,
   after a threshold-only ECO on the extracted wires). Open are 288 detailed-route
   violations at one table corner with the DRC hits and shorts that they make, clock
-  slew, data slew, and one gate-level run that fails from an all-ones start
-  (`runs/index_route.rst`).
+  slew and data slew (`runs/index_route.rst`).
 - `ctr_pool-a` has no routed database. A trial's global routing removed its overflow by
   sending horizontal nets round the banks, which left -447.2 ps setup and -199.6 ps hold,
   so detailed routing was not started; the cause is the horizontal capacity where the
