@@ -15,7 +15,6 @@ module ctr_head
 (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         scan_en,
 
   // Group offered for loading
   input  logic                         offer,
@@ -166,50 +165,20 @@ module ctr_head
     end
   end
 
-  // Each lane and each pipeline's length have a clock gate of their own, so
-  // every gate sits beside its few registers at a leaf of the clock tree. A
-  // single gate for all of them was clocked about 250 ps ahead of its
-  // registers, and the enable lost that time.
-  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
-    logic               lane_clk;
-    logic [ENTRY_W-1:0] lane_entry;
-    logic [COUNT_W-1:0] lane_count;
-
-    ctr_icg u_icg (
-      .clk(clk),
-      .en(free),
-      .test_en(scan_en),
-      .gclk(lane_clk)
-    );
-
-    always_ff @(posedge lane_clk) begin
-      lane_entry <= ENTRY_W'(load_index[lane*INDEX_W +: INDEX_W] / INDEX_W'(NUM_SUB));
-      lane_count <= load_count[lane*COUNT_W +: COUNT_W];
+  // The group's data registers load on free through a plain enable. Behind a
+  // clock gate the enable must arrive before the gate's clock, which the tree
+  // puts well ahead of the registers: one gate for all 248 was clocked about
+  // 250 ps early, and a gate per lane stretched the enable out to each lane's
+  // registers instead.
+  always_ff @(posedge clk) begin
+    if (free) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        entry[lane] <= ENTRY_W'(load_index[lane*INDEX_W +: INDEX_W] / INDEX_W'(NUM_SUB));
+        count[lane] <= load_count[lane*COUNT_W +: COUNT_W];
+      end
+      len <= load_len;
+      triple <= load_triple;
     end
-
-    assign entry[lane] = lane_entry;
-    assign count[lane] = lane_count;
-  end
-
-  for (genvar pipe = 0; pipe < PIPES; pipe++) begin : g_pipe
-    logic               pipe_clk;
-    logic [LEN_W-1:0]   pipe_len;
-    logic [BYTES_W-1:0] pipe_triple;
-
-    ctr_icg u_icg (
-      .clk(clk),
-      .en(free),
-      .test_en(scan_en),
-      .gclk(pipe_clk)
-    );
-
-    always_ff @(posedge pipe_clk) begin
-      pipe_len <= load_len[pipe*LEN_W +: LEN_W];
-      pipe_triple <= load_triple[pipe];
-    end
-
-    assign len[pipe] = pipe_len;
-    assign triple[pipe] = pipe_triple;
   end
 
   // Crossbar select and registers
