@@ -66,7 +66,10 @@ $(foreach run,$(filter %-a %-b,$(RUNS)),$(eval $(call copy_rules,$(run),$(call l
 # The top reads the partitions' views as well.
 STAGE_SCRIPTS := $(addprefix flow/,$(addsuffix .tcl,$(STAGES)))
 BACKEND_SCRIPTS := flow/route_util.tcl
-SHARED_SCRIPTS := $(filter-out $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS) flow/synth.tcl flow/abstract.tcl flow/eco_vt.tcl,$(wildcard flow/*.tcl flow/*.py))
+# Leaf repair after the tree came after the bank's sign-off, so only the index and the top
+# source it, and only their stages read it.
+LEAF_SCRIPTS := flow/clock_leaves.tcl
+SHARED_SCRIPTS := $(filter-out $(STAGE_SCRIPTS) $(BACKEND_SCRIPTS) $(LEAF_SCRIPTS) flow/synth.tcl flow/abstract.tcl flow/eco_vt.tcl,$(wildcard flow/*.tcl flow/*.py))
 views = build/$(1)/$(2).lef build/$(1)/$(2)_slow.lib build/$(1)/$(2)_fast.lib build/$(1)/$(2)_typical.lib
 
 # Arguments: run, stage, input database, output database, extra inputs, extra settings, and a
@@ -82,6 +85,7 @@ endef
 define run_rules
 $(1)_ENV := LEVEL=$(2) REV=$(3) BUILD=build/$(1) MODE_SDC=constraints/$(2).func.sdc THREADS=$(THREADS)
 $(1)_INPUTS := $(SHARED_SCRIPTS) $(wildcard flow/$(2)/*) constraints/$(2).func.sdc \
+  $(if $(filter ctr_index ctr_pool,$(2)),$(LEAF_SCRIPTS)) \
   $(if $(filter ctr_pool,$(2)),$(call views,ctr_bank,ctr_bank) $(call views,ctr_index-$(3),ctr_index))
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place

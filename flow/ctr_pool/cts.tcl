@@ -10,6 +10,10 @@
 
 set max_utilization 95
 set partition_masters {ctr_bank ctr_index}
+
+source flow/clock_leaves.tcl
+set leaf_reach 40.0
+set leaf_slew_limit 60.0
 set partition_buffer BUFx12_ASAP7_75t_L
 set partition_delay_step 24.0
 
@@ -78,6 +82,8 @@ proc new_clock_buffer {name input x y} {
 }
 
 proc after_tree {} {
+  repair_clock_leaves clk
+
   set block [ord::get_db_block]
   set port [$block findBTerm clk]
   set trunk [$port getNet]

@@ -2,8 +2,11 @@
 #
 # Banks 0 and 1 form the north row, 2 and 3 the south row, west to east. The north row
 # keeps its pins on its south edge, and the south row is mirrored (MX), so every bank
-# faces the row channel. Rows keep a 0.54 um halo from the partitions on the channel
-# sides only, so the margin rows along the die edge hold the port buffers.
+# faces the row channel. Rows keep a 0.54 um halo from the partitions on every side but
+# the index's west edge, whose 1.728 um margin holds the pipeline pins' buffers.
+# On the strips' side the halo takes the rail that would lie on the partition's edge: run
+# 2's grid reached it with no via outside the partition, it read the worst IR drop of the
+# top's rows, and over the index it touched the view's M2 obstruction (a routing short).
 set partition_halo 0.540
 set tap_step 40
 
@@ -19,10 +22,8 @@ foreach {name x y orient} $partitions {
   set box [block_box [place_block $name $x $y $orient]]
   lassign $box x1 y1 x2 y2
   set left [expr {$x1 <= $margin_x + 0.001 ? 0 : $partition_halo}]
-  set bottom [expr {$y1 <= $margin_y + 0.001 ? 0 : $partition_halo}]
   set right [expr {$x2 >= $die_width - $margin_x - 0.001 ? 0 : $partition_halo}]
-  set top [expr {$y2 >= $margin_y + $index_height - 0.001 ? 0 : $partition_halo}]
-  lappend row_keepouts [grow_box $box $left $bottom $right $top]
+  lappend row_keepouts [grow_box $box $left $partition_halo $right $partition_halo]
   puts "partition $name at $x $y $orient"
 }
 cut_rows_around $row_keepouts 0.5

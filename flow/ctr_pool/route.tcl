@@ -5,7 +5,16 @@ set max_utilization 95
 # 174 ps later at a leaf than the tree's estimate, and global routing read -223.8 ps setup
 # and -153.8 ps hold; with M4 and up the same tree read -173.1 ps and -69.5 ps.
 set clock_min_layer M4
-# The first full pass takes the top through detailed routing as global-route repair leaves
-# it, within 200 ps of setup and 100 ps of hold, so that its layout and sign-off can be
-# read. The misses are in signoff/pending.
-set route_gate {-200.0 -100.0}
+# Detailed routing starts within 60 ps of setup and 40 ps of hold, as for the index; the
+# threshold-only ECO then repairs on the extracted wires.
+set route_gate {-60.0 -40.0}
+
+# Repair targets
+# Run 2's long nets came out of detailed routing at up to 329 ps of slew at SS, against the
+# library's 320 ps, after repair to 288 ps on the global-route wires. Repair here aims at
+# 260 ps less its margin.
+set_max_transition 260 [current_design]
+# Flat timing of run 2 read -11.1 ps of hold at FF from the head's crossbar registers into
+# bank 1's queue, while the top, timed on the banks' views, read +18.2 ps and more on every
+# pin of bank 1. Paths into the partitions get 30 ps more hold uncertainty for repair.
+set_clock_uncertainty -hold 38 [get_pins {u_bank*/clk u_index/clk}]
