@@ -224,20 +224,6 @@ takes one cycle, and each extra update on one sub-bank takes one more. For
 example, a group with lanes 0, 5 and 9 on sub-bank 3 and its other lanes on
 distinct sub-banks stays at the head for three cycles.
 
-Whether the head is free in a cycle decides the skid queue's pop and every load
-enable, so it must come early in the cycle. The head keeps two flops per
-sub-bank beside the unsent lanes, one set while any lane is unsent and one while
-two or more are, and takes the decision from them and the sub-banks' credits
-alone. When a group loads, both come from the load word's decode, and while it
-stays an open sub-bank keeps two or more unsent lanes exactly when it had three
-or more. The group's 248 data registers load on the same decision through a
-plain enable. Behind a clock gate the decision has to arrive before the gate's
-clock: in the top's second routed run one gate for all of them was clocked
-about 250 ps ahead of its registers and missed setup at its enable by 54.6 ps,
-and in the third run a gate per lane and per pipeline, each placed beside its
-own registers, stretched the decision's wire across the junction instead
-(-79.8 ps after the tree).
-
 A group in which every slot of every descriptor was disabled or dropped has no
 update to send. The
 top releases its credit from the merge stage without queueing it, so in one

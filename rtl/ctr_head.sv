@@ -4,17 +4,14 @@
 // when the group loads. Every cycle, each open sub-bank takes its
 // lowest-numbered unsent lane into its crossbar register, and the group
 // leaves once every lane is sent, counting this cycle's sends, so the next
-// group loads at the same edge. Registers beside the matrix note, per
-// sub-bank, whether any lane and whether two or more lanes are unsent, so
-// the free decision, which steers the skid queue and every load enable,
-// starts from flops and the credits. We form 3*len at load, so the byte
-// increment on the long path to the banks is a plain select of len times 1
-// to 4.
+// group loads at the same edge. We form 3*len at load, so the byte increment
+// on the long path to the banks is a plain select of len times 1 to 4.
 module ctr_head
   import ctr_pkg::*;
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
 
   // Group offered for loading
   input  logic                         offer,
@@ -47,9 +44,6 @@ module ctr_head
   logic [NUM_SUB-1:0][LANES-1:0]       grant;
   logic [NUM_SUB-1:0]                  pending;
   logic [NUM_SUB-1:0]                  several;
-  logic [NUM_SUB-1:0]                  load_pending;
-  logic [NUM_SUB-1:0]                  load_several;
-  logic [NUM_SUB-1:0]                  three;
   logic [NUM_SUB-1:0]                  remain;
 
   logic [LANES-1:0][ENTRY_W-1:0]       entry;
@@ -57,6 +51,7 @@ module ctr_head
   logic [PIPES-1:0][LEN_W-1:0]         len;
   logic [PIPES-1:0][BYTES_W-1:0]       triple;
   logic [PIPES-1:0][BYTES_W-1:0]       load_triple;
+  logic                                data_clk;
 
   function automatic logic two_or_more(input logic [3:0] bits);
     two_or_more = 1'b0;
@@ -67,50 +62,31 @@ module ctr_head
     end
   endfunction
 
-  function automatic logic three_or_more(input logic [3:0] bits);
-    three_or_more = 1'b0;
-    for (int skip = 0; skip < 4; skip++) begin
-      three_or_more = three_or_more | &(bits | 4'(1 << skip));
-    end
-  endfunction
-
   // Sub-bank decode of the loading group
   // This and the priority logic below loop over sub-banks with a genvar,
   // because Icarus rejects a 2-D packed select by two loop indices.
   for (genvar sub = 0; sub < NUM_SUB; sub++) begin : g_decode
-    logic [PIPES-1:0] block_any;
-    logic [PIPES-1:0] block_two;
-
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
         load_want[sub][lane] = offer
                              & load_valid[lane]
                              & (load_index[lane*INDEX_W +: INDEX_W] % INDEX_W'(NUM_SUB) == INDEX_W'(sub));
       end
-      for (int block = 0; block < PIPES; block++) begin
-        block_any[block] = |load_want[sub][block*LANE_SLOTS +: LANE_SLOTS];
-        block_two[block] = two_or_more(load_want[sub][block*LANE_SLOTS +: LANE_SLOTS]);
-      end
     end
-
-    assign load_pending[sub] = |block_any;
-    assign load_several[sub] = |block_two | two_or_more(block_any);
   end
 
   // Lowest unsent lane per sub-bank
-  // Lanes are taken in blocks of one pipeline each. The priority mask and
-  // the lane counts work on per-block summaries, which keeps them at a few
-  // wide gates instead of a 16-lane prefix or count.
+  // Lanes are taken in blocks of one pipeline each, and both the priority
+  // mask and the test for a second unsent lane work on the block summaries,
+  // which keeps them at a few wide gates instead of a 16-lane prefix.
   for (genvar sub = 0; sub < NUM_SUB; sub++) begin : g_first
     logic [PIPES-1:0] block_any;
     logic [PIPES-1:0] block_two;
-    logic [PIPES-1:0] block_three;
 
     always_comb begin
       for (int block = 0; block < PIPES; block++) begin
         block_any[block] = |want[sub][block*LANE_SLOTS +: LANE_SLOTS];
         block_two[block] = two_or_more(want[sub][block*LANE_SLOTS +: LANE_SLOTS]);
-        block_three[block] = three_or_more(want[sub][block*LANE_SLOTS +: LANE_SLOTS]);
       end
       for (int lane = 0; lane < LANES; lane++) begin
         first[sub][lane] = want[sub][lane]
@@ -119,14 +95,9 @@ module ctr_head
       end
     end
 
-    always_comb begin
-      three[sub] = |block_three | three_or_more(block_any);
-      for (int block = 0; block < PIPES; block++) begin
-        three[sub] = three[sub] | (block_two[block] & |(block_any & ~PIPES'(1 << block)));
-      end
-    end
-
     assign grant[sub] = first[sub] & {LANES{open[sub]}};
+    assign pending[sub] = |block_any;
+    assign several[sub] = |block_two | two_or_more(block_any);
   end
 
   assign send = pending & open;
@@ -136,24 +107,16 @@ module ctr_head
   assign leave = full & ~|remain;
   assign free = ~full | leave;
 
-  // Unsent lanes and their summaries
-  // An open sub-bank sends one lane, so two or more stay unsent after this
-  // cycle exactly when three or more are unsent now.
+  // Unsent lanes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full <= 1'b0;
       want <= '0;
-      pending <= '0;
-      several <= '0;
     end else if (free) begin
       full <= offer;
       want <= load_want;
-      pending <= load_pending;
-      several <= load_several;
     end else begin
       want <= want & ~grant;
-      pending <= remain;
-      several <= (several & ~open) | (three & open);
     end
   end
 
@@ -165,20 +128,20 @@ module ctr_head
     end
   end
 
-  // The group's data registers load on free through a plain enable. Behind a
-  // clock gate the enable must arrive before the gate's clock, which the tree
-  // puts well ahead of the registers: one gate for all 248 was clocked about
-  // 250 ps early, and a gate per lane stretched the enable out to each lane's
-  // registers instead.
-  always_ff @(posedge clk) begin
-    if (free) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        entry[lane] <= ENTRY_W'(load_index[lane*INDEX_W +: INDEX_W] / INDEX_W'(NUM_SUB));
-        count[lane] <= load_count[lane*COUNT_W +: COUNT_W];
-      end
-      len <= load_len;
-      triple <= load_triple;
+  ctr_icg u_data_icg (
+    .clk(clk),
+    .en(free),
+    .test_en(scan_en),
+    .gclk(data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      entry[lane] <= ENTRY_W'(load_index[lane*INDEX_W +: INDEX_W] / INDEX_W'(NUM_SUB));
+      count[lane] <= load_count[lane*COUNT_W +: COUNT_W];
     end
+    len <= load_len;
+    triple <= load_triple;
   end
 
   // Crossbar select and registers

@@ -127,6 +127,7 @@ module ctr_sched
   ctr_head u_head (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .offer(head_offer),
     .load_valid(head_valid),
     .load_index(head_index),

@@ -5,7 +5,7 @@ set max_utilization 95
 # margin's port buffers are sized up for them.
 set long_wires {-max_wire_length 60}
 set port_buffers_fixed 0
-# The twelve skid slots and the head's lanes and pipelines each have their own clock gate.
+# Twelve skid slots and the head's data each have their own clock gate.
 set scan_by_clock_net 1
 
 # Row channel at 55% density
@@ -17,32 +17,22 @@ set scan_by_clock_net 1
 # detailed placer takes a partial blockage as a full one (DPL-0036), so the blockages go
 # once global placement and repair are done, just before the first legalization.
 source flow/ctr_pool/outline.tcl
-set channel_blockages {}
-set channel_boxes [list \
-  [list $bank_west_x [lindex $row_channel 0] [expr {$die_width - $margin_x}] [lindex $row_channel 1]] 55]
-
-# Spine at 85%
-# On run 2 the spine beside bank 0 ended at 61.3% cell area and beside bank 2 at 60.5%,
-# over the channel budget of 60%. A partial blockage scales the placer's target density:
-# at 55% the row channel was placed at 30%, and in run 3 a 50% blockage left the spine at
-# 30% with its logic pushed into the strips and the column channel (-81.5 ps after
-# legalization). At 85% the spine's target is about 51%.
-lappend channel_boxes \
-  [list [lindex $spine 0] $bank_south_y [lindex $spine 1] [expr {$bank_north_y + $bank_height}]] 85
-foreach {box density} $channel_boxes {
+set row_channel_blockages {}
+foreach {x1 x2} [list $bank_west_x [expr {$die_width - $margin_x}]] {
+  set box [list $x1 [lindex $row_channel 0] $x2 [lindex $row_channel 1]]
   set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap v $box {ord::microns_to_dbu $v}]]
-  $blockage setMaxDensity $density
-  lappend channel_blockages $blockage
-  puts "partial blockage at $density%: $box"
+  $blockage setMaxDensity 55
+  lappend row_channel_blockages $blockage
+  puts "partial blockage at 55%: $box"
 }
-proc remove_channel_blockages {args} {
-  foreach blockage $::channel_blockages {
+proc remove_row_channel_blockages {args} {
+  foreach blockage $::row_channel_blockages {
     odb::dbBlockage_destroy $blockage
   }
-  set ::channel_blockages {}
-  trace remove execution detailed_placement enter remove_channel_blockages
+  set ::row_channel_blockages {}
+  trace remove execution detailed_placement enter remove_row_channel_blockages
 }
-trace add execution detailed_placement enter remove_channel_blockages
+trace add execution detailed_placement enter remove_row_channel_blockages
 
 # M5 over the partitions
 # A partition's view keeps only a ring of M5 obstruction along its edges (flow/abstract.tcl),

@@ -19,7 +19,9 @@ floorplan and sizes), `doc/interface.rst` (ports and registers) and
 
 **RTL frozen; not signed off.** The RTL is frozen at commit `e10dcce` (the index's input
 registers on the free clock were its last change). Later RTL changes need a reason from
-a report, a review or a failing test. The outline that the utilization targets give is
+a report, a review or a failing test. The head was changed after the freeze (`b8b5f28`, `b6ee801`) for the top's setup miss at
+sign-off and changed back, since neither version placed better (`runs/top_clock_tree.rst`,
+runs 3 and 4). The outline that the utilization targets give is
 319.680 x 209.520 um (66,979 um²), derived in `doc/plan.rst`, section "Outline at RTL
 freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
 
