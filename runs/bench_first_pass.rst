@@ -64,6 +64,39 @@ rule for idle memory pins. Four survived:
 These are listed as known weaknesses of the bench. The design was not changed
 to remove them.
 
+The CI run (``signoff run signoff/ctr_pool.toml --only
+lock,design,bench,coverage,mutants``) on the head of commit ``b8b5f28`` caught
+25 of 30 (83.3%, bar 85%). Its new survivor, mutant 26, held bit 120 of the
+head's ``want`` (sub-bank 7, lane 8) at 1 in the three-lane test of pipeline
+block 2, so a group stayed one cycle too long once two lanes of that block
+were left on sub-bank 7. No exact-count section of ``test=conflicts`` put two
+or three lanes of one pipeline on one sub-bank for every sub-bank and
+pipeline. The run now has one section per sub-bank with every pair and every
+triple of one pipeline's lanes on it, and a pair with one lane of a
+neighbouring pipeline, while the other lanes go to distinct sub-banks. On a
+copy of that head with the fault, ``test=conflicts`` fails (sub-bank 7 takes
+168 cycles for 160). Holding any one of the 256 ``want`` bits at 0 or at 1 in
+that test fails it in all 512 cases, where the run before caught 83.
+
+The head has since gone back to its frozen RTL, which has no three-lane test.
+On commit ``97e2692`` with the new run, ``--only
+design,bench,coverage,mutants`` gave lines 98.5%, branches 97.6% and mutants
+26 of 30 (86.7%), 19 of 20 in control logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Cause
+   * - 10 and 31, ``ctr_upd_queue`` occupancy count
+     - As 9 and 32 above.
+   * - 26, bit 46 of the read-and-clear packet result stuck at 0
+     - As 27 above.
+   * - 103, ``ctr_core_cmd`` start while a read-and-clear is still active
+     - As above.
+   * - 17, ``meta_n`` of the core reset synchronizer never reset
+     - Not yet analysed.
+
 Bank bench
 ----------
 

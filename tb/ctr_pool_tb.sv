@@ -1162,6 +1162,36 @@ module ctr_pool_tb;
     end
   endfunction
 
+  // The marked lanes on one sub-bank, each of the others on a sub-bank of its own
+  // A marked lane takes the entry equal to its slot, so marked lanes of one descriptor never merge.
+  function automatic void stacked_group(int target, logic [LANES-1:0] stacked, output desc_t group [PIPES]);
+    int unsigned index [PIPES][SLOTS];
+    int others [$];
+    int pick;
+    int held;
+    for (int sub = 0; sub < NUM_SUB; sub++) begin
+      if (sub != target) begin
+        others.push_back(sub);
+      end
+    end
+    for (int k = others.size() - 1; k > 0; k--) begin
+      pick = $urandom_range(0, k);
+      held = others[k];
+      others[k] = others[pick];
+      others[pick] = held;
+    end
+    for (int p = 0; p < PIPES; p++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (stacked[SLOTS * p + s]) begin
+          index[p][s] = NUM_SUB * s + target;
+        end else begin
+          index[p][s] = NUM_SUB * $urandom_range(0, 1) + others.pop_front();
+        end
+      end
+      group[p] = make_desc(0, steer_meta(index[p], 0, INDEX_W), int'(pick_len()));
+    end
+  endfunction
+
   // Reserved slot bits are written and read back, and must change nothing
   function automatic logic [ENTRY_BITS-1:0] with_reserved(logic [ENTRY_BITS-1:0] value);
     for (int s = 0; s < SLOTS; s++) begin
@@ -1252,6 +1282,13 @@ module ctr_pool_tb;
     end
   endtask
 
+  task automatic push_stacked(int target, logic [LANES-1:0] stacked);
+    desc_t group [PIPES];
+    stacked_group(target, stacked, group);
+    push_group(group);
+    script_groups++;
+  endtask
+
   task automatic begin_section(string name, int extra);
     starts.push_back(script_groups);
     names.push_back(name);
@@ -1261,6 +1298,10 @@ module ctr_pool_tb;
   task automatic test_conflicts();
     desc_t group [PIPES];
     int counter;
+    int first_slot;
+    int second_slot;
+    int stack_targets [$];
+    logic [LANES-1:0] stack_lanes [$];
     longint span;
     start_up();
     steer_setup(2);
@@ -1321,6 +1362,38 @@ module ctr_pool_tb;
       end
       push_free(40);
     end
+
+    // Two or three lanes of one pipeline on one sub-bank, alone or with a lane of a
+    // neighbouring pipeline, for every sub-bank and pipeline. The groups are listed
+    // first and pushed by one loop, because Verilator unrolls the nested loops and
+    // would otherwise build a copy of the group code for every group.
+    for (int target = 0; target < NUM_SUB; target++) begin
+      for (int p = 0; p < PIPES; p++) begin
+        for (int slots = 0; slots < (1 << SLOTS); slots++) begin
+          if ($countones(slots) == 2 || $countones(slots) == 3) begin
+            stack_targets.push_back(target);
+            stack_lanes.push_back(LANES'(slots) << (SLOTS * p));
+          end
+        end
+        for (int step = 1; step < PIPES; step += 2) begin
+          first_slot = $urandom_range(0, SLOTS - 1);
+          second_slot = (first_slot + $urandom_range(1, SLOTS - 1)) % SLOTS;
+          stack_targets.push_back(target);
+          stack_lanes.push_back((LANES'(1) << (SLOTS * p + first_slot)) | (LANES'(1) << (SLOTS * p + second_slot)) |
+                                (LANES'(1) << (SLOTS * ((p + step) % PIPES) + $urandom_range(0, SLOTS - 1))));
+        end
+      end
+    end
+    foreach (stack_lanes[k]) begin
+      if (k == 0 || stack_targets[k] != stack_targets[k - 1]) begin
+        begin_section($sformatf("stacked lanes on sub-bank %0d", stack_targets[k]), 0);
+      end
+      push_stacked(stack_targets[k], stack_lanes[k]);
+      if (k + 1 == stack_lanes.size() || stack_targets[k + 1] != stack_targets[k]) begin
+        push_free(40);
+      end
+    end
+
     begin_section("tail", 0);
     push_free(20);
 
