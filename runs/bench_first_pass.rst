@@ -95,7 +95,53 @@ design,bench,coverage,mutants`` gave lines 98.5%, branches 97.6% and mutants
    * - 103, ``ctr_core_cmd`` start while a read-and-clear is still active
      - As above.
    * - 17, ``meta_n`` of the core reset synchronizer never reset
-     - Not yet analysed.
+     - A core reset that arrives while the engine runs leaves the first stage
+       high, so the synchronizer lets go one edge early and ``ready`` rises
+       one edge early. The bench only checked that ``ready`` stays low
+       through the 128 sweep clears. Now caught, see below.
+
+The bench now checks the edge at which ``ready`` rises after every core
+reset, and fails on an early or a late rise. No document gives that count,
+so it is taken from the RTL. From the last edge before ``rst_n`` rises, it
+takes two synchronizer stages, two registers of the reset pipeline and the
+bank's pin register, 128 sweep clears and two registers after them,
+``credit_open``, the index's pin register and the ``ready`` register, so the
+first transfer is possible 139 edges later. On a copy of the RTL without the
+reset of ``meta_n``, ``test=core_reset`` and ``test=both_resets`` fail for
+each of seven seeds::
+
+    BENCH FAIL both_resets: ready rose at edge 550, 138 edges after the last edge before rst_n rose (expected 139)
+
+``test=both_resets`` starts from a random state with ``rst_n`` high, so it
+catches the fault whatever value the flop starts with. On commit ``5b8bc28``
+with the new check, ``--only design,bench`` passed all twelve runs, and
+``--only design,bench,coverage,mutants`` gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``97e2692``
+     - ``5b8bc28``, new check
+   * - Lines
+     - 98.5%
+     - 98.5%
+   * - Branches
+     - 97.6%
+     - 97.6%
+   * - Mutants, all
+     - 26 of 30 (86.7%)
+     - 27 of 30 (90.0%)
+   * - Mutants, control logic
+     - 19 of 20
+     - 19 of 20 (95.0%)
+
+The survivors are 10, 26, 31 and 103, as above. In that draw mutant 17 was
+first caught by ``test=read_clear`` at its start-up reset, because the mutant
+runs start every flop from a random value and ``meta_n`` came up high. The
+exact count assumes the reset pipeline of the RTL. If placement adds reset
+registers on the runs to the east banks, the count in the bench must grow
+with them.
 
 Bank bench
 ----------

@@ -23,6 +23,11 @@ module ctr_pool_tb;
   localparam int RC_LOOKBACK = 400;
   localparam int DRAIN_CYCLES = 400;
   localparam int SWEEP_MIN = ENTRIES;
+  // The release count is taken from the RTL, since no document gives it. From the last edge
+  // before rst_n rises to the first edge that takes a transfer, it is two synchronizer stages,
+  // two pipeline registers and the bank's pin register, 128 sweep clears and two registers after
+  // them, credit_open, the index's pin register, ready, and the transfer edge itself.
+  localparam int RELEASE_EDGES = 2 + 2 + 1 + ENTRIES + 2 + 1 + 1 + 1 + 1;
   localparam int APB_WAIT_LIMIT = 200;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int APB_RESET_CYCLES = 4;
@@ -334,6 +339,16 @@ module ctr_pool_tb;
       end
       if (core_down && rst_n && ready_due_edge >= 0 && next_edge > ready_due_edge && ready == '0) begin
         fail("STATUS shows the sweep ended, but ready stays low");
+      end
+
+      // Release edge after a core reset
+      if (core_down && rst_n && reset_rise_edge >= 0 && ready != '0 && next_edge != reset_rise_edge + RELEASE_EDGES) begin
+        fail($sformatf("ready rose at edge %0d, %0d edges after the last edge before rst_n rose (expected %0d)",
+                       next_edge, next_edge - reset_rise_edge, RELEASE_EDGES));
+      end
+      if (core_down && rst_n && reset_rise_edge >= 0 && ready == '0 && next_edge == reset_rise_edge + RELEASE_EDGES) begin
+        fail($sformatf("ready still low at edge %0d, %0d edges after the last edge before rst_n rose",
+                       next_edge, RELEASE_EDGES));
       end
 
       // Ready is common to the pipelines, except for one pipeline while its table is written
