@@ -287,7 +287,7 @@ checks passed, among them equivalence, the power and IR-drop runs,
 the floorplan checks and, with the top bench's twelve runs, the mutants (30 of
 30 and 18 of 20 in control logic). The project's own floorplan check and scan
 shift (two chains, 2,049 flops) pass on run 8's final netlist.
-``ctr_index-a_final.png`` is run 8's final layout before fill.
+``ctr_index-a_final.png`` showed run 8's final layout until run 9 replaced it.
 
 Causes of the open items
 ------------------------
@@ -338,3 +338,86 @@ with 46.0% utilization. On the global-route wires it read -172.9 ps setup and
 setup repair ran for over an hour on one thread. It ended at -85.5 ps setup and
 -52.5 ps hold, outside the route gate of -60 and -40 ps, so revision B's index
 has no routed database yet. Its paths were not read.
+
+Run 9: corner keep-outs and leaf repair
+---------------------------------------
+
+Run 9 (``5cb4f23``) takes the fixes that the causes above call for, as flow
+steps rather than by name:
+
+- Each table gets a 3.24-um blockage past its read-data corner, found from
+  the ``rd_out`` pins and built row by row around the taps. The boxes held
+  242 cells in run 8 and none in run 9.
+- After the tree, leaf repair (``flow/clock_leaves.tcl``) moved 4 registers
+  off nets that also drive clock buffers and gave the two far gated leaves
+  of ``u_pipe0`` a buffer amid their registers. On global-route wires at TT
+  (a timing session of our own) the worst register clock slew went from
+  163.8 ps on run 8's tree to 45.4 ps.
+- The route stage repairs data slew to 272 ps in place of the library's
+  320 ps: run 8's long nets read up to 1.35 times their global-route slew once
+  extracted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 8
+     - Run 9
+   * - After the tree and repair (setup / hold, ps)
+     - +2.6 / -10.4
+     - +19.0 / -5.6
+   * - After global-route repair (ps)
+     - +14.9 / +0.4
+     - +2.3 / +11.5
+   * - Detailed-route violations after the last iteration
+     - 288
+     - 162 (20 iterations, 1 h 46 min)
+   * - After the threshold-only ECO (ps)
+     - +12.1 / +3.5
+     - +7.2 / +10.3 (12 swaps)
+   * - Utilization
+     - 43.2%
+     - 43.2%
+
+``signoff run signoff/ctr_index.toml`` on run 9 passed 21 checks. Against
+run 8 it changed these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 8
+     - Run 9
+   * - Slack
+     - setup +12.1 ps, hold +3.5 ps
+     - setup +7.2 ps, hold +6.7 ps
+   * - Clock slew at TT
+     - 135.2 ps (open)
+     - 43.8 ps (passes)
+   * - Port-register skew at SS
+     - 52.1 ps on 8 of 703 (open)
+     - 57.7 ps on 10 of 703 (open), worst ``u_pipe0.lane_drop[2]``
+   * - Data slew
+     - 363.2 ps at SS (open)
+     - passes
+   * - Router check
+     - 288 violations
+     - 160
+   * - DRC, in 50 of 247 windows
+     - 34 hits
+     - 18 (14 M4.S.2, 2 M5.S.2, 2 V4)
+   * - LVS
+     - 24 shorts
+     - 12
+
+Every remaining routing, DRC and LVS item still lies at the south-east corner
+of ``u_pipe1``'s table (x 90 to 100 um, y 110 to 130 um), on read-data nets
+and their neighbours. The keep-out emptied the rows there, but the wires still
+pass the corner: in a 12 x 8 um box under it, M4 was 74% used on both runs'
+tree-stage global routes. The port skew rose with the tree's new buffers. The
+sign-off command counted the electrical row of ``signoff/pending`` as one
+where nothing fails, so the row is removed.
+
+``ctr_index-a_final.png`` is run 9's final layout before fill, with the
+read-data keep-outs in red at the tables' corners. The top's run 5 was built
+on run 8's views, so the top has not yet been timed or routed against run 9.
