@@ -330,3 +330,43 @@ this folder, each named after its subject.
      - 0
      - 4,576
      - ``top_clock_tree.rst``
+   * - ``ctr_index-a``, run 9 (corner keep-outs, leaf repair)
+     - ``5cb4f23``
+     - detailed route, ECO, sign-off
+     - +7.2 (-6.7 before the ECO)
+     - 0
+     - +6.7
+     - 0
+     - 162
+     - 3,365
+     - ``index_route.rst``
+   * - ``ctr_pool-a``, run 3 (head with summaries and per-lane gates)
+     - ``b8b5f28`` with the grid of ``3bad181``
+     - tree (stopped)
+     - -79.8 (-81.5 placed)
+     - -443.9
+     - +15.0
+     - 1,326 (estimate)
+     -
+     - 4,879
+     - ``top_clock_tree.rst``
+   * - ``ctr_pool-a``, run 4 (head on a plain enable)
+     - ``b6ee801``
+     - placement (stopped)
+     - -215.3
+     - -17,033.5
+     -
+     -
+     -
+     -
+     - ``top_clock_tree.rst``
+   * - ``ctr_pool-a``, run 5 (new grid and rows, frozen head)
+     - ``97e2692``
+     - detailed route, ECO, sign-off
+     - -10.5 (-49.1 before the ECO)
+     - -11.6
+     - +4.7
+     - 0
+     - 0
+     - 4,525
+     - ``top_clock_tree.rst``

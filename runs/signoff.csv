@@ -20,34 +20,34 @@ ctr_index-a,bench_measure_end_ns,7706
 ctr_index-a,bench_measure_start_ns,1706
 ctr_index-a,bench_peak_updates_per_cycle,16
 ctr_index-a,bench_updates_per_kcycle,16000
-ctr_index-a,cell_area_um2,3375.55
+ctr_index-a,cell_area_um2,3367.09
 ctr_index-a,core_area_um2,22404.2
 ctr_index-a,die_area_um2,22469.5
 ctr_index-a,excepted_endpoints,0
 ctr_index-a,exceptions,4
-ctr_index-a,hold_slack_ns,0.003459
+ctr_index-a,hold_slack_ns,0.00671
 ctr_index-a,period_ns,1
-ctr_index-a,power_mw,23.9492
-ctr_index-a,setup_slack_ns,0.012055
+ctr_index-a,power_mw,23.9466
+ctr_index-a,setup_slack_ns,0.007197
 ctr_index-a,synth_cells,22794
 ctr_index-a,timed_endpoints,10964
-ctr_index-a,wire_length_um,409683
+ctr_index-a,wire_length_um,412406
 ctr_pool-a,bench_heavy_conflict_lost_cycles,15
 ctr_pool-a,bench_measure_end_ns,7706
 ctr_pool-a,bench_measure_start_ns,1706
 ctr_pool-a,bench_peak_updates_per_cycle,16
 ctr_pool-a,bench_updates_per_kcycle,16000
-ctr_pool-a,cell_area_um2,4573.61
+ctr_pool-a,cell_area_um2,4522.44
 ctr_pool-a,core_area_um2,66445.6
 ctr_pool-a,die_area_um2,66617.3
 ctr_pool-a,excepted_endpoints,832
 ctr_pool-a,exceptions,18
-ctr_pool-a,hold_slack_ns,0.003251
+ctr_pool-a,hold_slack_ns,0.004704
 ctr_pool-a,max_delays_ns,1
 ctr_pool-a,period_ns,1
-ctr_pool-a,power_mw,256.92
-ctr_pool-a,setup_slack_ns,-0.054561
+ctr_pool-a,power_mw,256.988
+ctr_pool-a,setup_slack_ns,-0.010512
 ctr_pool-a,sustained_throughput_pct,100
 ctr_pool-a,synth_cells,21327
 ctr_pool-a,timed_endpoints,22666
-ctr_pool-a,wire_length_um,500560
+ctr_pool-a,wire_length_um,491301

@@ -345,3 +345,200 @@ The project's own checks on run 2 and the partitions' sign-off runs:
   correctly.
 - Floorplan check on the final layout: one item fails, the channel budget.
   The spine beside bank 0 holds 61.3% and beside bank 2 60.5%, against 60%.
+
+Causes of run 2's open items
+----------------------------
+
+Read on run 2's final database and its sign-off output:
+
+- M6.W.2. Every M5-to-M8 stack under the 0.8-um M8 straps had ten rows of cuts
+  at 0.08 um, which makes its M6 landing 0.774 um tall (the limit is 0.64 um).
+  2,724 stacks were built so, and 2,724 x 135/672 is about 547 hits in the
+  windows checked, against 585 found. The hits were not confined to the
+  channel crossing; that is only where the first ones in the list lie.
+- The short. The bottom rail of the row just above the index ran the full
+  width of the die on the index's north edge (y 196.551 to 196.569), 9 nm into
+  the index view's M1 to M3 obstruction, which reaches the edge. The checker
+  reports the middle of that overlap (62.208 um). The banks' obstructions stop
+  24 nm short of their edges. The same rail had no via of its own.
+- IR drop. Sign-off draws each bank's 80.7 mA at the middle of its 17 M5
+  supply straps. On the old grid a north bank lost about 28 mV in M8, M9 and
+  the bumps, 12 mV in the stacks and 22 mV along its own M5 straps (1.75 um to
+  the nearest VDD strap of M8). An 8-cut stack is about 3.5 ohm, so 17 stacks a
+  bank cost at least 16.6 mV (2.4%) even with ideal metal above them.
+- Clock slew. The slow leaves were those of skid slots and merge registers
+  whose buffers the legalizer had placed in the strips, 56 to 62 um from their
+  registers, and registers hung on nets one level above the leaves.
+
+The grid was rebuilt (``3bad181``, ``flow/ctr_pool/pdn.tcl``). The stacks keep
+eight rows of cuts (M6 0.614 um), M8 is 2 um wide at a pitch of 9.828 um with a
+pair astride each bank row's pin middle line, and M9 has more straps. With
+sign-off's layer resistances, watts and source points, an OpenROAD drop
+analysis of our own on run 2's placement (an estimate, not the sign-off check)
+read 8.29% on VDD and 12.53% on VSS, against 11.97% and 12.64% for the old grid,
+which it reproduced exactly. The banks still read 6 to 7%, and the worst nodes
+were the rails on the partitions' north and south edges, so the top's rows now
+keep 0.54 um from those edges as well. Leaf repair after the tree
+(``flow/clock_leaves.tcl``) moves registers off inner clock nets and gives far
+leaves a buffer amid their registers.
+
+Runs 3 and 4: the head changed, and changed back
+------------------------------------------------
+
+Run 2's setup miss came from the head: its data clock gate was clocked about
+250 ps ahead of its 248 registers, and the free decision reduced the 256-bit
+matrix of unsent lanes in the cycle. Two RTL changes were tried on the new
+grid and rows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Placed, before legalization (ps)
+     - After legalization (ps)
+     - After the tree (ps)
+   * - 2
+     - frozen head
+     -
+     - -25.2
+     - -11.4
+   * - 3 (``b8b5f28``)
+     - per-sub-bank summary registers, a clock gate per lane and per pipeline,
+       spine at 50%
+     - +0.6
+     - -81.5
+     - -79.8
+   * - 4 (``b6ee801``)
+     - summaries, data registers on a plain enable, spine at 85%
+     - -27.5
+     - -215.3
+     - not run
+   * - scratch
+     - as run 4, no spine blockage
+     - -127.8
+     - -171.5
+     - not run
+   * - scratch
+     - as run 4, no spine blockage, run 2's rows
+     - -190.5
+     - -252.5
+     - not run
+   * - 5 (``97e2692``)
+     - frozen head, no spine blockage
+     - +0.7
+     - -31.7
+     - -14.3
+
+In run 3 the tree clocked the per-lane gates at about 370 ps and the registers
+at 590 ps, and the enable crossed the junction through eleven wire buffers to
+gates placed beside their lanes' registers, up to 127 um apart. In run 4 and
+the scratch placements the summary registers spread over x 128 to 316 um, and
+the worst paths ran from them through the free logic to the skid's copies in
+the north and south strips and back (one path visited y 9 and y 202 um). The
+partial blockage over the spine scaled the placer's target there (at 50% the
+spine was placed at 30%), which pushed logic into the strips. Both RTL changes
+and the spine blockage were taken back (``97e2692``), and run 5 is the new
+grid, rows, leaf repair and route-stage targets on the frozen head.
+
+Run 5: the new grid and rows on the frozen head
+-----------------------------------------------
+
+Run 5 (``97e2692``) placed at -31.7 ps, and its tree ended at -14.3 ps setup
+and +15.0 ps hold after repair. Leaf repair moved 18 registers off inner clock
+nets and added one leaf buffer. On its global-route wires it read -33.1 ps
+setup and -43.7 ps hold with no overflow, against -173.1 and -69.5 ps for run
+2. Repair left +17.4 ps setup and -8.6 ps hold, the hold figure including the
+30 ps of extra uncertainty into the partitions. Detailed routing ended with no
+violations. On the extracted wires setup was -49.1 ps, and the threshold-only
+ECO (277 swaps, 13.7% SLVT) brought it to -10.5 ps with hold at +4.7 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 2 (ps)
+     - Run 5 (ps)
+   * - Placed, after legalization
+     - -25.2
+     - -31.7
+   * - Tree and repair (setup / hold)
+     - -11.4 / +15.0
+     - -14.3 / +15.0
+   * - Global route, before repair
+     - -173.1 / -69.5
+     - -33.1 / -43.7
+   * - Global-route repair
+     - -77.0 / +8.5
+     - +17.4 / -8.6
+   * - Routed, extracted
+     - -67.8 / +3.3
+     - -49.1 / +4.7
+   * - After the threshold-only ECO
+     - -54.6 / +3.3
+     - -10.5 / +4.7
+
+``ctr_pool-a_final.png`` is run 5's final layout before fill.
+
+Sign-off of run 5
+-----------------
+
+``signoff run signoff/ctr_pool.toml`` on run 5 ended SIGNOFF OPEN with 25
+checks passed. The first run on it ended SIGNOFF FAIL only because the
+pending rows for the router check, DRC and clocks named items that now pass;
+those rows were removed and the run repeated. Against run 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 2
+     - Run 5
+   * - Setup at SS
+     - -54.6 ps, 33 endpoints
+     - -10.5 ps, 3 endpoints (``u_sched.sub_credit[15]`` into the skid's
+       copy pointer ``g_copy[2].copy_slot[0]``)
+   * - Hold at FF, partitions' views
+     - +3.3 ps
+     - +4.7 ps
+   * - Router check
+     - one short
+     - passes
+   * - DRC, in 135 of 672 windows
+     - 585 M6.W.2 hits
+     - passes
+   * - Clock slew at TT
+     - 114.5 ps on 8 pins
+     - passes
+   * - Data slew at SS
+     - 329 ps on 7 pins
+     - 411.2 ps on 3 pins, the enables of the skid slots' clock gates
+   * - IR drop, VDD / VSS
+     - 11.97% / 12.64%
+     - 7.18% / 6.77% (limit 2.2%)
+   * - Power
+     - 256.9 mW
+     - 257.0 mW
+
+The three slow enables run from NOR2x1 cells up to 90 um north of the slots'
+clock gates, which stand together at the junction; why the route stage's
+repair to 260 ps left them unbuffered was not traced. The banks' IR drop is
+still over the limit: by our own estimate each bank's current passes one
+8-cut stack per supply strap and net, about 2.4% on the stacks alone.
+
+The project's own checks on run 5, with the index's run 8, on whose views the
+top was built:
+
+- Flat timing (``scripts/flat_timing/run.sh``): hold passes in both modes
+  (+2.39 ps, into bank 3), where run 2 missed it by 11.1 ps. Setup misses by
+  33.27 ps on 118 endpoints, the worst from ``pipe0_valid`` into the index's
+  ``u_pipe0.taken``: the port's 650-ps budget, then a 101-ps hold buffer at the
+  index's input.
+- Summed IR drop (``scripts/ir_sum/run.sh``): 7 of 15 items pass; the banks
+  add up to 6.4 to 7.9% (limit 3%), the index to 1.64%.
+- Floorplan check on the final layout: only the channel budget fails, the
+  spine beside bank 0 at 60.6% (run 2: 61.3%).
+- Scan shift on the final netlist: 13 chains, 15,248 flops, all pass.
+
+The index's run 9 replaced run 8 after these runs, so the top now has to be
+built again on run 9's views.

@@ -9,7 +9,7 @@ sub-banks in four bank partitions, where a read-add-write pipeline adds them to
 profiles over APB4. The block is implemented in ASAP7 at 1.0 GHz in three levels:
 the top `ctr_pool`, one `ctr_index` partition and four copies of `ctr_bank`.
 
-![Routed top, revision A (run 2): the index on the west, four banks, the top's logic in the channels and the edge strips](runs/ctr_pool-a_final.png)
+![Routed top, revision A (run 5): the index on the west, four banks, the top's logic in the channels and the edge strips](runs/ctr_pool-a_final.png)
 
 The specification is in `doc/plan.rst` (design, pipeline, credit loops, resets,
 floorplan and sizes), `doc/interface.rst` (ports and registers) and
@@ -28,17 +28,18 @@ freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
 - `ctr_bank` is routed, streamed to GDS and **signed off**: `signoff run
   signoff/ctr_bank.toml` ended SIGNOFF PASS on the layout that `make` builds,
   ECO stage included (`runs/bank_backend.rst`).
-- `ctr_index-a` is routed, streamed to GDS and has run through `signoff run`, which
-  ended SIGNOFF OPEN: 22 checks pass, timing among them (setup +12.1 ps, hold +3.5 ps,
-  after a threshold-only ECO on the extracted wires). Open are 288 detailed-route
-  violations at one table corner with the DRC hits and shorts that they make, clock
-  slew and data slew (`runs/index_route.rst`).
+- `ctr_index-a` is routed, streamed to GDS and has run through `signoff run` (run 9,
+  `runs/index_route.rst`). Timing passes (setup +7.2 ps, hold +6.7 ps after a
+  threshold-only ECO on the extracted wires), and so do clock slew (43.8 ps at TT) and
+  data slew. Open are 162 detailed-route violations at one table corner with the DRC hits
+  and shorts that they make, and port-register skew (57.7 ps against 50 ps).
 - `ctr_pool-a` is routed with no router violations, streamed to GDS and has run through
-  `signoff run` (run 2, `runs/top_clock_tree.rst`). Its first pass went to detailed
-  routing at -77.0 ps setup, so setup misses by 54.6 ps at SS. Clock slew, data slew,
-  one supply short at the index's edge and the static IR drop over the banks (up to
-  12%) are open as well. Flat timing across the levels shows 11.1 ps of hold missed
-  into bank 1, which the partitions' timing views hide.
+  `signoff run` (run 5, `runs/top_clock_tree.rst`), on the index's run 8 views. DRC in the
+  checked windows, LVS, the router check and clock slew pass. Open are setup (-10.5 ps
+  at SS on 3 endpoints), data slew on three clock-gate enables (411 ps) and the static IR
+  drop over the banks (7.2%). Flat timing across the levels meets hold (+2.4 ps) and
+  misses setup by 33.3 ps from `pipe0_valid` into the index. The top has not yet been
+  built on the index's run 9.
 - `ctr_index-b` (revision B) is placed and has a tree; its route stage stopped at the
   gate (-85.5 ps setup, -52.5 ps hold after global-route repair). The revision B top is
   not built.
@@ -48,19 +49,19 @@ that gave it; the run table in `runs/README.rst` gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +48.2 ps and index +12.1 ps at sign-off; top -54.6 ps at sign-off (run 2), -54.6 ps in flat timing | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| Hold at FF, 8 ps uncertainty | no negative slack | bank +7.5 ps and index +3.5 ps at sign-off; top +3.3 ps at sign-off on the partitions' views (run 2), -11.1 ps into bank 1 in flat timing | same, `scripts/flat_timing/run.sh` |
+| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +48.2 ps and index +7.2 ps (run 9) at sign-off; top -10.5 ps at sign-off (run 5), -33.3 ps in flat timing (`pipe0_valid` into the index) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Hold at FF, 8 ps uncertainty | no negative slack | bank +7.5 ps and index +6.7 ps (run 9) at sign-off; top +4.7 ps at sign-off on the partitions' views (run 5), +2.4 ps in flat timing | same, `scripts/flat_timing/run.sh` |
 | Sustained rate | at least 99% of the peak | 100% (16,000 updates per 1,000 cycles, peak 16 per cycle) | bench `test=workload`, `runs/bench_first_pass.rst` |
 | Latency, accepted to counter written | at most 11 cycles without contention | 10 from an empty queue and after a repaid conflict; 11 for the group that waited on a read-and-clear | `scripts/latency/run.sh` |
-| Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% and index 43.2% at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
-| Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um | `doc/plan.rst`, Floorplan |
+| Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% and index 43.2% (run 9) at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
+| Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine beside bank 0 holds 60.6% of cell area (run 5, open) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
 | Outline | about twice as wide as tall | 317.952 x 209.520 um built, 319.680 x 209.520 um derived (1.53 to 1, see the plan) | `doc/plan.rst`, Outline at RTL freeze |
 | SLVT share | at most 35% of cells | bank 20%, index 17%, top 18% at synthesis | `runs/first_synthesis.rst` |
-| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | bank 0.757%, index 0.234% at sign-off; top 11.97% on VDD and 12.64% on VSS (run 2, open); added at the banks up to 12.7% | `runs/bank_backend.rst`, `runs/index_route.rst`, `scripts/ir_sum/run.sh` |
-| Clock slew | 60 ps at TT | bank 50.4 ps; index 135.2 ps and top 114.5 ps at sign-off (open) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| DRC and LVS | clean | bank clean; index 288 router violations, 34 DRC hits and 24 shorts at one table corner (open); top LVS passed (connectivity traced to the pins), one short at the index's edge and 585 M6 width hits in the checked windows (open, run 2) | `runs/bank_backend.rst`, `runs/index_route.rst` |
-| Bench coverage and mutants (top) | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.5% branches, 90% and 95% | `runs/bench_first_pass.rst` |
-| Cells | about 111,000 placed | bank 11,914 routed (x 4), index 27,232 routed, top 29,622 routed (run 2): 104,510 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | bank 0.757%, index 0.234% at sign-off; top 7.18% on VDD and 6.77% on VSS (run 5, open); added at the banks up to 7.9% | `runs/bank_backend.rst`, `runs/index_route.rst`, `scripts/ir_sum/run.sh` |
+| Clock slew | 60 ps at TT | bank 50.4 ps, index 43.8 ps (run 9); top passes (run 5); index port-register skew 57.7 ps against 50 ps (open) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| DRC and LVS | clean | bank clean; index 162 router violations, 18 DRC hits and 12 shorts at one table corner (run 9, open); top clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations (run 5) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Bench coverage and mutants (top) | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.6% branches, 90% and 95% | `runs/bench_first_pass.rst` |
+| Cells | about 111,000 placed | bank 11,914 routed (x 4), index 27,083 routed (run 9), top 29,012 routed (run 5): 103,751 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 
 ## Building
 
