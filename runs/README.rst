@@ -370,3 +370,13 @@ this folder, each named after its subject.
      - 0
      - 4,525
      - ``top_clock_tree.rst``
+   * - ``ctr_pool-a``, run 6 (run 5's flow on the index's run 9)
+     - ``2fa95a8``
+     - detailed route, ECO, sign-off
+     - -13.8 (-49.3 before the ECO)
+     - -60.4
+     - -0.2
+     - 0
+     - 0
+     - 4,501
+     - ``top_clock_tree.rst``

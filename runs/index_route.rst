@@ -420,4 +420,4 @@ where nothing fails, so the row is removed.
 
 ``ctr_index-a_final.png`` is run 9's final layout before fill, with the
 read-data keep-outs in red at the tables' corners. The top's run 5 was built
-on run 8's views, so the top has not yet been timed or routed against run 9.
+on run 8's views, and its run 6 on run 9's (``runs/top_clock_tree.rst``).

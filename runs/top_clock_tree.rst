@@ -478,7 +478,7 @@ ECO (277 swaps, 13.7% SLVT) brought it to -10.5 ps with hold at +4.7 ps.
      - -54.6 / +3.3
      - -10.5 / +4.7
 
-``ctr_pool-a_final.png`` is run 5's final layout before fill.
+Run 5's final layout was in ``ctr_pool-a_final.png`` until run 6 replaced it.
 
 Sign-off of run 5
 -----------------
@@ -540,5 +540,59 @@ top was built:
   spine beside bank 0 at 60.6% (run 2: 61.3%).
 - Scan shift on the final netlist: 13 chains, 15,248 flops, all pass.
 
-The index's run 9 replaced run 8 after these runs, so the top now has to be
-built again on run 9's views.
+The index's run 9 replaced run 8 after these runs, and run 6 rebuilt the top
+on it.
+
+Run 6: the top on the index's run 9
+-----------------------------------
+
+Run 6 is run 5's flow (``5cb4f23`` and later, no change to the top's files)
+on the index's run 9 views. It placed at -30.2 ps, the tree ended at +0.5 ps
+setup and +15.0 ps hold after repair (leaf repair moved 17 registers and added
+one buffer), and global routing read -68.8 ps and -34.3 ps with no overflow.
+Repair left +2.2 ps setup and +11.6 ps hold, inside the project's own route
+gate of -10/-5 ps. Detailed routing reached no violations after eight
+iterations (42 minutes at 8 threads). On the extracted wires setup was
+-49.3 ps and hold -10.5 ps; the threshold-only ECO (162 cells faster, 50
+slower, 13.0% SLVT) left -13.8 ps and -0.2 ps.
+
+``signoff run signoff/ctr_pool.toml`` on run 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 5 (index run 8)
+     - Run 6 (index run 9)
+   * - Setup at SS
+     - -10.5 ps, 3 endpoints
+     - -13.8 ps, 7 endpoints (``u_sched.u_head.want[79]`` into the skid's
+       copy pointer ``g_copy[0].copy_slot[9]``)
+   * - Hold at FF
+     - +4.7 ps
+     - -0.16 ps on one scan path (``u_sched.u_head.triple[32]`` into
+       ``triple[36]``'s scan input)
+   * - Data slew at SS
+     - 411.2 ps on 3 pins
+     - 346.4 ps on 4 pins, the skid slots' gate enables again
+   * - Clock slew, router check
+     - pass
+     - pass
+   * - DRC in the checked windows, LVS
+     - pass
+     - pass
+   * - IR drop, VDD / VSS
+     - 7.18% / 6.77%
+     - 7.18% / 6.77%
+
+The run ended SIGNOFF OPEN with 25 checks passed; open are slack, data slew,
+IR drop and the index's own items.
+
+Flat timing (``scripts/flat_timing/run.sh``) on run 6 with the index's run 9
+gives the same figures as the top's own run: setup -13.83 ps on 11 endpoints
+(the same path), hold -0.16 ps on the same scan path. The miss from
+``pipe0_valid`` into the index that run 5 showed against run 8 is gone. The
+summed IR drop gives the banks 6.4 to 7.9% and the index 1.59% (limit 3%), the
+floorplan check fails only the spine beside bank 0 (60.7% against 60%), and
+scan shift passes on all 13 chains (15,248 flops).
+``ctr_pool-a_final.png`` is now run 6's final layout before fill.
