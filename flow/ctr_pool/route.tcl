@@ -5,17 +5,23 @@ set max_utilization 95
 # 174 ps later at a leaf than the tree's estimate, and global routing read -223.8 ps setup
 # and -153.8 ps hold; with M4 and up the same tree read -173.1 ps and -69.5 ps.
 set clock_min_layer M4
-# The first pass takes the top into detailed routing within 100 ps of setup and 60 ps of
-# hold after global-route repair (run 2 left -77.0 ps, from the skid's and the head's
-# enables), so that the grid, slew and hold changes can be judged at sign-off. That is
-# wider than the project's gate, and the misses are in signoff/pending.
-set route_gate {-100.0 -60.0}
+# Repair margins
+# Run 6 left +2.2 ps of setup and +11.6 ps of hold after global-route repair, and -49.3 ps
+# and -10.5 ps on the extracted wires after detailed routing (-13.8 and -0.2 after the
+# threshold-only ECO). Most of the setup loss was clock skew: into the skid's copy
+# pointers the capture clock came 38 ps ahead of the launch, against 24 ps on the
+# global-route wires. This stage therefore repairs against 20 ps more setup uncertainty
+# and 5 ps more hold uncertainty on clk than sign-off, and its gate allows for them, so
+# that detailed routing still starts within 10 ps of setup and 5 ps of hold.
+set_clock_uncertainty -setup 50 [get_clocks clk]
+set_clock_uncertainty -hold 13 [get_clocks clk]
+set route_gate {-30.0 -10.0}
 
-# Repair targets
-# Run 2's long nets came out of detailed routing at up to 329 ps of slew at SS, against the
-# library's 320 ps, after repair to 288 ps on the global-route wires. Repair here aims at
-# 260 ps less its margin.
-set_max_transition 260 [current_design]
+# Slew target
+# Run 2's long nets came out of detailed routing at up to 329 ps of slew at SS after repair
+# to 288 ps on the global-route wires, and run 6's skid slot gate enables at 346 ps after
+# repair to 260 ps. Repair here aims at 220 ps less its margin.
+set_max_transition 220 [current_design]
 # Flat timing of run 2 read -11.1 ps of hold at FF from the head's crossbar registers into
 # bank 1's queue, while the top, timed on the banks' views, read +18.2 ps and more on every
 # pin of bank 1. Paths into the partitions get 30 ps more hold uncertainty for repair.
