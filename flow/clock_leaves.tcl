@@ -7,6 +7,14 @@
 # Registers on such a net move to the nearest leaf behind the same gate (or the root), and
 # a leaf whose registers lie farther than leaf_reach from its driver gets a buffer of its
 # own in their midst. The level's cts file sets leaf_reach and leaf_slew_limit.
+#
+# With leaf_move_driver set, a far leaf that a tree buffer drives gets that buffer moved into
+# its registers' midst instead. On the index's run 9 the added buffers made pipeline 0's
+# lane registers, at the east edge, 57.7 ps later than the mean of the port registers at
+# SS, against a limit of 50 ps; a moved buffer keeps the leaf one stage shorter.
+if {![info exists leaf_move_driver]} {
+  set leaf_move_driver 0
+}
 
 proc is_clock_buffer {inst} {
   if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
@@ -184,6 +192,7 @@ proc repair_clock_leaves {port} {
 
   # A buffer amid the registers of far leaves
   set added 0
+  set moved_drivers 0
   foreach entry $leaves {
     set net [lindex $entry 0]
     set driver [net_driver $net]
@@ -216,6 +225,23 @@ proc repair_clock_leaves {port} {
     }
     set center [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
     set driver_master [[$driver getInst] getMaster]
+    if {$::leaf_move_driver && [regexp {^BUF} [$driver_master getName]]} {
+      # the builder's dummy loads go along with their driver
+      set moving [list [$driver getInst]]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend moving [$iterm getInst]
+        }
+      }
+      foreach inst $moving {
+        $inst setLocation {*}$center
+        $inst setPlacementStatus PLACED
+      }
+      puts [format "leaf repair: %s drives %d sinks up to %.1f um away, %s moved to (%.1f, %.1f)" \
+        [$net getName] [llength $sinks] $reach [[$driver getInst] getName] [microns [lindex $center 0]] [microns [lindex $center 1]]]
+      incr moved_drivers
+      continue
+    }
     if {![regexp {^BUF} [$driver_master getName]]} {
       set driver_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
     }
@@ -234,6 +260,6 @@ proc repair_clock_leaves {port} {
       [$net getName] [llength $sinks] $reach [$buffer getName] [microns [lindex $center 0]] [microns [lindex $center 1]]]
     incr added
   }
-  puts "leaf repair: $moved registers moved, $added leaf buffers added"
+  puts "leaf repair: $moved registers moved, $added leaf buffers added, $moved_drivers leaf drivers moved"
   report_register_clock_slew "after leaf repair" $::leaf_slew_limit
 }

@@ -9,6 +9,7 @@ set clock_wire_layer M3
 source flow/clock_leaves.tcl
 set leaf_reach 40.0
 set leaf_slew_limit 60.0
+set leaf_move_driver 1
 
 proc after_tree {} {
   repair_clock_leaves clk

@@ -108,3 +108,41 @@ foreach inst [[ord::get_db_block] getInsts] {
   puts [format "read-data keep-out of %s: x %.3f to %.3f, y %.3f to %.3f, %d blockages" \
     [$inst getName] [lindex $box 0] [lindex $box 2] [lindex $box 1] [lindex $box 3] $pieces]
 }
+
+# Write-data buffers at the west tables
+#
+# The staging register stands in the east half of the middle channel, towards the shared
+# ports, and its 256-bit write data reaches all four tables. On run 9 repair gave each
+# bit's west loads a buffer east of u_pipe1's table, and 82 of pipeline 0's write-data
+# nets then ran down past that table's read-data corner and through the middle channel.
+# In a 14 x 24 um box at the corner, where every remaining routing fault stood, they were
+# a third of the buffered nets. A buffer at each west table's pin starts each bit's branch
+# there, so the branch runs straight along the middle channel.
+set write_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set write_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] != "fakeram7_64x256" || ![regexp {pipe([02])} [$inst getName] -> pipe]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^wd_in\[([0-9]+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+      continue
+    }
+    set name "u_pipe${pipe}_write_buffer_$bit"
+    set buffer [odb::dbInst_create [ord::get_db_block] $write_buffer_master $name]
+    set branch [odb::dbNet_create [ord::get_db_block] "${name}_net"]
+    [$buffer findITerm A] connect $net
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm Y] connect $branch
+    set pin [$iterm getBBox]
+    $buffer setLocation [expr {[$pin xMin] - [dbu 4.0]}] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+    incr write_buffers
+  }
+}
+puts "write-data buffers at the west tables: $write_buffers"
