@@ -421,3 +421,99 @@ where nothing fails, so the row is removed.
 ``ctr_index-a_final.png`` is run 9's final layout before fill, with the
 read-data keep-outs in red at the tables' corners. The top's run 5 was built
 on run 8's views, and its run 6 on run 9's (``runs/top_clock_tree.rst``).
+
+Run 10: pipeline 1's table turned
+---------------------------------
+
+Run 9's faults all stood at the south-east corner of ``u_pipe1``'s table, where its
+read-data pins meet the middle channel. A count of the routed wires in a 14 x 24 um box
+there (x 88 to 102 um, y 108 to 132 um) found 250 read-data nets of the table, 672
+nets of the logic around it and 257 nets that repair had added. The corner carried
+5,325 M4 and 999 M5 segments, against 1,613 to 2,211 and 206 to 346 at the other
+three tables' read-data corners. 82 of the added nets were pipeline 0's write data:
+repair had buffered each bit's west loads from east of ``u_pipe1``'s table, and the
+branch ran down past the corner and west along the middle channel.
+
+Run 10 turned the table (R180), so that its read data left at its north-east corner.
+The placement estimate's overflow fell from 285 to 162, but detailed routing fell
+behind run 9 from the fourth iteration on (519 violations after ten iterations,
+against 241), and global-route repair left -22.9 ps of setup on the staging
+register's fetch (``u_staging.pipe[0]`` into ``g_stage[2].word_value[22]``) and on the
+table's read into ``u_pipe1.slot_field``. The run was stopped in its eleventh
+iteration, and the table keeps its old orientation.
+
+Run 11: write-data buffers at the west tables
+---------------------------------------------
+
+Run 11 (``3c3cc9d``) keeps run 9's orientations and attacks the through-traffic
+instead. Before global placement, each of the 512 write-data pins of the two west
+tables gets a buffer of its own (``u_pipe0_write_buffer_*``, ``u_pipe2_write_buffer_*``),
+so each bit's west branch starts at its table, and repair can no longer hang it on a
+buffer beside ``u_pipe1``'s pins. The leaf repair also moves a far leaf's tree
+buffer into its registers (``leaf_move_driver``) rather than add a stage, for the
+port skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 9
+     - Run 11
+   * - Placement estimate, overflow
+     - 285
+     - 46
+   * - After the tree and repair (setup / hold, ps)
+     - +19.0 / -5.6
+     - -1.4 / +9.1
+   * - After global-route repair (ps)
+     - +2.3 / +11.5
+     - +15.0 / +6.6
+   * - Detailed-route violations
+     - 162 after 20 iterations (1 h 46 min)
+     - 0 after 19 iterations (58 min)
+   * - Extracted wires, after the threshold-only ECO (ps)
+     - +7.2 / +6.7 (12 swaps)
+     - +17.5 / +6.1 (no swap needed)
+   * - Utilization
+     - 43.2%
+     - 43.4%
+
+``signoff run signoff/ctr_index.toml`` on run 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 9
+     - Run 11
+   * - Router check, DRC in 50 of 247 windows, LVS
+     - 160 violations, 18 hits, 12 shorts
+     - pass
+   * - Slack
+     - setup +7.2 ps, hold +6.7 ps
+     - setup +12.0 ps, hold +6.1 ps
+   * - Clock slew at TT
+     - 43.8 ps
+     - 28.4 ps
+   * - Port-register skew at SS
+     - 57.7 ps on 10 of 703
+     - 64.2 ps on 16 of 703 (54.8 ps at TT), worst ``u_pipe0.lane_drop[3]``
+   * - Data slew at SS
+     - pass
+     - 401.7 ps on one pin, ``u_pipe0_write_buffer_52/A``
+
+The run ended SIGNOFF OPEN with 24 checks passed, and clocks and electrical
+open. The corner is clear. The port skew got worse: pipeline 0's
+lane registers stand at the east edge, far from their clock gate, and moving one
+far leaf's buffer (16 registers of ``u_pipe0.slot_clk``, up to 61 um away) did not
+bring them in. The next step is to place the lane gates near their registers before
+the tree. The slew miss is one net. The staging register's repair buffer
+``wire4994`` (81, 106 um) drives a buffer beside ``u_pipe1``'s table (99, 144 um) and
+pipeline 0's write buffer (23, 146 um), and the route stage's repair to 272 ps left
+it whole. Why is not yet traced.
+
+The project's floorplan check (utilization 43.4%) and scan shift (two chains,
+2,049 flops) pass on run 11.
+
+``ctr_index-a_final.png`` is now run 11's final layout before fill. The top's run 8
+is built on run 11's views (``runs/top_clock_tree.rst``).
