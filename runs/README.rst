@@ -340,6 +340,26 @@ this folder, each named after its subject.
      - 162
      - 3,365
      - ``index_route.rst``
+   * - ``ctr_index-a``, run 10 (``u_pipe1``'s table turned R180)
+     - ``5f719ed`` with the turn
+     - detailed route (stopped)
+     - -22.9 (route repair)
+     - -115.5
+     - +8.7
+     - 0
+     - 519 (10 iterations)
+     -
+     - ``index_route.rst``
+   * - ``ctr_index-a``, run 11 (west write-data buffers, moved leaf drivers)
+     - ``3c3cc9d``
+     - detailed route, ECO, sign-off
+     - +12.0 (+17.5 in the ECO stage)
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 3,415
+     - ``index_route.rst``
    * - ``ctr_pool-a``, run 3 (head with summaries and per-lane gates)
      - ``b8b5f28`` with the grid of ``3bad181``
      - tree (stopped)
@@ -379,4 +399,24 @@ this folder, each named after its subject.
      - 0
      - 0
      - 4,501
+     - ``top_clock_tree.rst``
+   * - ``ctr_pool-a``, run 7 (route repair margins, slew target 220 ps)
+     - ``ebc2731``
+     - detailed route, ECO, sign-off
+     - +7.4 (-15.4 before the ECO)
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 4,591
+     - ``top_clock_tree.rst``
+   * - ``ctr_pool-a``, run 8 (run 7's flow on the index's run 11)
+     - ``7c711c1``
+     - tree (stopped)
+     - -44.4
+     - -2,048.8
+     - +15.0
+     -
+     -
+     -
      - ``top_clock_tree.rst``

@@ -596,3 +596,122 @@ summed IR drop gives the banks 6.4 to 7.9% and the index 1.59% (limit 3%), the
 floorplan check fails only the spine beside bank 0 (60.7% against 60%), and
 scan shift passes on all 13 chains (15,248 flops).
 ``ctr_pool-a_final.png`` is now run 6's final layout before fill.
+
+Run 7: repair margins for detailed routing
+------------------------------------------
+
+Run 6 read +2.2 ps of setup after global-route repair and -49.3 ps on the
+extracted wires. Most of the loss was clock skew, not wire delay. Into the
+worst endpoint, the skid's copy pointer ``g_copy[0].copy_slot[9]``, the data
+took 947 ps on the global-route wires (from ``u_sched.u_head.want[127]``) and
+953 ps on the extracted ones (from ``want[79]``), while the capture clock came
+24 ps ahead of the launch on the first and 38 ps on the second. Hold lost 22 ps
+between the same two points, and the one scan path that missed hold by 0.16 ps at sign-off had 137 ps of skew
+between two leaves of the head's data clock.
+
+Run 7 (``ebc2731``, on the index's run 9 views) repairs at the route stage with
+20 ps more setup uncertainty and 5 ps more hold uncertainty on ``clk`` than
+sign-off, and gates detailed routing at -30/-10 ps in that frame, which is
+within 10 and 5 ps of the real figures. The slew target at that stage is
+220 ps, for the skid enables that came out at 346 ps after repair to 260 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (setup / hold, ps)
+     - Run 6
+     - Run 7
+   * - Global route, before repair
+     - -68.8 / -34.3
+     - -147.7 / -46.7 (in the repair frame)
+   * - After global-route repair
+     - +2.2 / +11.6
+     - -6.6 / -4.0 (in the repair frame; +13.4 / +1.0 real)
+   * - Slew repairs, hold buffers
+     - 71 buffers on 40 nets, 459
+     - 216 buffers on 124 nets, 1,326
+   * - Extracted wires, before the ECO
+     - -49.3 / -10.5
+     - -15.4 / -3.5
+   * - After the threshold-only ECO
+     - -13.8 / -0.2
+     - +7.4 / +3.2 (58 cells faster, 17 slower)
+   * - Cell area
+     - 4,501 um2
+     - 4,591 um2
+
+Global routing itself came out different (558,897 um of wire against 550,749 um),
+so the two runs part before repair. Detailed routing ended with no violations
+after ten iterations (1 h 15 min, beside the index's run and sign-off runs).
+
+``signoff run signoff/ctr_pool.toml`` on run 7 found no setup, hold or slew miss,
+so sign-off failed the pending rows for slack and electrical, which had nothing
+left to hold. With those rows removed, the run ended SIGNOFF OPEN with 26 checks
+passed (setup +7.4 ps, hold +3.2 ps). DRC in 135 of 672 windows, LVS, the router
+check and clock slew pass as in run 6. Open are the IR drop (unchanged at 7.18%
+and 6.77%) and the index's level.
+
+The project's checks on run 7, with the bank and the index's run 9:
+
+- Flat timing fails setup by 15.01 ps on 8 endpoints in func mode, from the
+  ``pipe2_valid`` port into ``u_index/u_pipe2.taken``. Timed on the index's view,
+  that path passes. Hold passes flat (+3.23 ps), in both modes.
+- The summed IR drop gives the banks 6.41 to 7.94% against 3%, as before.
+- Scan shift passes on all 13 chains (15,248 flops). The floorplan check on run 7 reads the spine beside
+bank 0 at 61.3% (run 6: 60.7%) against 60%, with 90 um² more cells in the whole
+top. ``ctr_pool-a_final.png`` is now run 7's final layout before fill.
+
+IR drop over the banks
+----------------------
+
+Run 6's VDD drop (7.18%, 50.3 mV) was read from sign-off's current file for
+``u_bank1``. Each bank's 80.7 mA enters the grid at the middle of its 17 M5
+supply straps, at 4.2 to 4.8 mA a strap, and reaches M8 through one 8-cut
+stack a strap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the path
+     - Resistance
+     - Drop at 4.7 mA
+   * - 1.2 um of 0.12-um M5, from the strap's middle to the stack
+     - about 4.7 ohm
+     - about 22 mV (3.1%)
+   * - V5 to V7 stack, 8 cuts
+     - about 3.5 ohm
+     - about 16 mV (2.3%)
+   * - M8, M9 and the bumps
+     -
+     - the rest, about 12 mV (1.7%)
+
+No change to the top alone meets 2.2%, because the stacks and the straps' own
+M5 already take 5.4%. The design review's fix for the split of the drop
+between the levels is still to be built: each partition's supply pins at the
+top's drop points, with the partition's own run fed there. With a drop point
+every 9.8 um along each strap, a stack carries about 0.5 mA. The top's M8
+pattern must then look the same from both bank rows in the banks' own frame.
+Today the south row is mirrored (MX), and its VDD straps fall where the north
+row's VSS straps are. That change touches every level, and was not started.
+
+Run 8: the top on the index's run 11 (stopped)
+----------------------------------------------
+
+Run 8 was run 7's flow on the index's run 11 views. It placed at -42.3 ps (run
+7: -30.2 ps), and repair after the tree stopped at -44.4 ps, where run 7 had
++0.5 ps. The worst paths all end at the index's pipeline inputs
+(``pipe1_meta[44]`` into ``u_index``, then others of ``pipe1_meta`` and
+``pipe2_meta``). Run 11's view asks for ``pipe1_meta[44]`` at its pin 63 ps
+(rise) and 83 ps (fall) earlier than run 9's. The index meets its own budget of
+650 ps from its registers' clock, but at the top the same 650 ps count from the
+top's registers, 9 ps later than the index's, and the top's port buffer adds
+16 ps. Why run 11's input paths got slower was not traced; the west tables'
+new write-data buffers stand between the west pins and the pipelines' input
+logic. The run was stopped before global routing. Flat timing of run 7 shows the
+same kind of miss with run 9's index, smaller (``pipe2_valid``, -15.0 ps). The
+next step is an index input budget that leaves room for the top's port buffer
+and wire, which takes another index run.
+
+The top's results in this record therefore stay those of run 7, on the index's
+run 9 views. With this commit's files, ``make`` builds the top on the index's
+run 11 views, which is run 8 and does not yet meet timing.

@@ -1,0 +1,42 @@
+``make signoff`` on the first pass
+==================================
+
+``make THREADS=8 signoff`` ran as a whole on ``5f719ed``, in the build folder that
+the earlier runs had left. Every level's stamps matched the commit, so nothing was
+rebuilt, and ``scripts/signoff.sh a`` ran every step in 1 h 25 min, beside two
+layout runs. It ended with 10 steps passed, 2 open and 3 failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff_bank``
+     - SIGNOFF PASS (4 min)
+   * - ``signoff_index``
+     - SIGNOFF OPEN, 24 passed; open: routing, drc, lvs, clocks
+   * - ``signoff_top``
+     - SIGNOFF OPEN, 26 passed; open: ir, slack, electrical, levels
+   * - ``flat_timing``
+     - fails: setup -13.83 ps at SS in func mode (11 endpoints), hold
+       -0.16 ps at FF in both modes (``u_sched.u_head.triple[32]`` into
+       ``triple[36]``'s scan input); 22 of 25 items pass
+   * - ``ir_sum``
+     - fails at every bank, 6.41 to 7.94% against 3%; 7 of 15 items pass
+   * - ``floorplan_top``
+     - fails ``channels/budget``: the spine beside bank 0 holds 60.7% against
+       60%
+   * - ``flat_timing``, ``ir_sum`` with bad inputs
+     - pass (each bad input is rejected)
+   * - ``floorplan_bank``, ``floorplan_index``
+     - pass
+   * - Scan shift on the three final netlists
+     - pass (the top: 13 chains, 15,248 flops)
+   * - ``latency``, ``xprop``
+     - pass
+
+The failures are those that the pending list and the top's record already
+gave for the top's run 6 on the index's run 9. The index's run 11 and the top's
+runs 7 and 8 came after this run, and ``make signoff`` was not repeated on them;
+their sign-off runs and the project's checks ran one at a time
+(``runs/index_route.rst``, ``runs/top_clock_tree.rst``).
