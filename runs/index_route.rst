@@ -510,10 +510,12 @@ bring them in. The next step is to place the lane gates near their registers bef
 the tree. The slew miss is one net. The staging register's repair buffer
 ``wire4994`` (81, 106 um) drives a buffer beside ``u_pipe1``'s table (99, 144 um) and
 pipeline 0's write buffer (23, 146 um), and the route stage's repair to 272 ps left
-it whole. On the saved global-route database, after that repair, the pin reads
-380 ps, so the miss was there before detailed routing. Setup repair removed 20
-buffers after slew repair in that stage; whether one of them was on this net was
-not checked.
+it whole. A replay of that stage's steps on run 11's tree database, in a session
+of our own, read the pin after each step: 124 ps after global routing, 121 ps
+after slew, setup and hold repair, and 380 ps after the incremental global route
+that follows hold repair and legalization. The miss arose in that step, and the
+stage runs no repair after it. The next step is a slew repair after the incremental route, in the shared route
+stage.
 
 The project's floorplan check (utilization 43.4%) and scan shift (two chains,
 2,049 flops) pass on run 11.
