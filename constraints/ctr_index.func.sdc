@@ -30,7 +30,7 @@ if {![info exists ::timing_model]} {
 }
 set_load 10 [all_outputs]
 
-# Port budgets, 650 ps in the top and 350 ps here
+# Port budgets: 650 ps in the top and 350 ps here, 270 ps for the pipelines' inputs
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -38,9 +38,12 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 650 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
-# Pipelines, on the top's west pins with the top's own budgets
+# Pipelines, on the top's west pins
+# The top's budget is 650 ps at its own pins, and its port buffers and wires to this
+# partition's pins took 63 to 83 ps more on top of that (the top's run on the index's run 11
+# views), so this partition counts 730 ps.
 set inputs [get_ports {pipe*_valid pipe*_meta pipe*_len pipe*_prof}]
-set_input_delay {*}$outside -max 650 $inputs
+set_input_delay {*}$outside -max 730 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 650 [get_ports pipe*_ready]
 set_output_delay {*}$outside -min 0 [get_ports pipe*_ready]

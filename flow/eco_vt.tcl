@@ -158,10 +158,150 @@ proc swap_passes {min_max corner margin step label} {
   return $total
 }
 
+# Port-register skew
+# Sign-off holds the registers on port paths within 5% of the period (50 ps) of their mean
+# clock arrival, at every corner. In the index's run 11 the latest of them stood 64 ps after
+# the mean at SS: two leaf buffers hung on a 55 fF level-2 net whose 97-ps slew slowed them.
+# Each step takes the register furthest from the mean and moves one cell on its clock path
+# (leaf first) one flavour faster if it is late or slower if it is early. A move stands only
+# if it narrows the spread and setup and hold stand as in the passes below; none moves a
+# wire. The arrivals are the latest of the loaded corners, which is SS.
+set port_skew_target 40.0
+set port_skip_ports {clk scan_en test_mode scan_in scan_out}
+
+# Clock pins of the registers on paths from the data inputs and to the data outputs
+proc port_register_clock_pins {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni $::port_skip_ports} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {[get_name $port] ni $::port_skip_ports} {
+      lappend outputs $port
+    }
+  }
+  set insts [dict create]
+  foreach path [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    dict set insts [[get_property $path endpoint] instance] 1
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 100] {
+    set start [get_property $path startpoint]
+    if {![get_property $start is_port]} {
+      dict set insts [$start instance] 1
+    }
+  }
+  set pins {}
+  foreach inst [dict keys $insts] {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[$db_inst findITerm CLK] ne "NULL" && ![regexp {^ICG} [[$db_inst getMaster] getName]]} {
+      lappend pins [get_pins [get_full_name $inst]/CLK]
+    }
+  }
+  return $pins
+}
+
+# Mean arrival, and the pin furthest from it with its distance (ps, late positive)
+proc port_spread {pins} {
+  set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set worst_pin ""
+  set worst 0.0
+  foreach pin $pins arrival $arrivals {
+    if {abs($arrival - $mean) > abs($worst)} {
+      set worst [expr {$arrival - $mean}]
+      set worst_pin $pin
+    }
+  }
+  return [list $mean $worst_pin $worst]
+}
+
+# Clock buffers, inverters and gates from a register's clock pin up to the port, leaf first
+proc clock_path_cells {pin} {
+  set cells {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|ICG|HB)} $master]} {
+      break
+    }
+    lappend cells $inst
+    set iterm [$inst findITerm [expr {[regexp {^ICG} $master] ? "CLK" : "A"}]]
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return $cells
+}
+
+proc reduce_port_skew {} {
+  set pins [port_register_clock_pins]
+  if {[llength $pins] == 0} {
+    puts "port-register skew: no port registers"
+    return 0
+  }
+  lassign [port_spread $pins] mean pin worst
+  puts [format "port-register skew before: %.1f ps at %s (mean %.1f ps, %d registers)" \
+    $worst [get_full_name $pin] $mean [llength $pins]]
+  set changed 0
+  while {abs($worst) > $::port_skew_target} {
+    set step [expr {$worst > 0 ? 1 : -1}]
+    set moved 0
+    foreach inst [clock_path_cells $pin] {
+      set master [next_master $inst $step]
+      if {$master eq "NULL" || ($step > 0 && [flavour_of $inst] eq "L" && [slvt_share] >= $::slvt_bound)} {
+        continue
+      }
+      set old [$inst getMaster]
+      set before_max [wns max]
+      set before_min [wns min]
+      swap $inst $master
+      lassign [port_spread $pins] new_mean new_pin new_worst
+      if {abs($new_worst) < abs($worst) - 0.5
+          && [wns max] >= min($before_max, $::setup_margin) && [wns min] >= min($before_min, 0.0)} {
+        puts [format "  %s to %s: %.1f ps at %s" [$inst getName] [$master getName] $new_worst \
+          [get_full_name $new_pin]]
+        lassign [list $new_mean $new_pin $new_worst] mean pin worst
+        set moved 1
+        incr changed
+        break
+      }
+      swap $inst $old
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  puts [format "port-register skew after: %.1f ps at %s (mean %.1f ps), %d cells changed" \
+    $worst [get_full_name $pin] $mean $changed]
+  return $changed
+}
+set swaps_skew [reduce_port_skew]
+
 # Setup at the slow corner first, then hold at the fast corner.
 set swaps_up [swap_passes max slow $setup_margin 1 setup]
 set swaps_down [swap_passes min fast $hold_margin -1 hold]
-puts [format "threshold swaps: %d faster, %d slower; SLVT share %.1f%%" $swaps_up $swaps_down [slvt_share]]
+puts [format "threshold swaps: %d for port skew, %d faster, %d slower; SLVT share %.1f%%" \
+  $swaps_skew $swaps_up $swaps_down [slvt_share]]
 report_stage_timing "after the ECO"
 
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \

@@ -18,6 +18,9 @@ set clock_min_layer M2
 set max_utilization 80
 # Detailed routing starts only this close to timing (setup and hold WNS in ps).
 set route_gate {-10.0 -5.0}
+# A level may repair slew once more after the incremental global route that follows hold
+# repair and legalization, since that route can lengthen the nets that repair had met.
+set repair_after_reroute 0
 set level_route flow/$::env(LEVEL)/route.tcl
 if {[file exists $level_route]} {
   source $level_route
@@ -44,6 +47,19 @@ global_connect
 global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repair.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
+if {$repair_after_reroute} {
+  puts "slew violations after the incremental global route: [sta::max_slew_violation_count]"
+  repair_design -slew_margin 10 -cap_margin 10
+  global_connect
+  global_route -start_incremental
+  adopt_into_regions
+  detailed_placement
+  global_connect
+  global_route -end_incremental -congestion_report_file $reports/6_route_congestion_reroute.rpt
+  check_placement -verbose
+  estimate_parasitics -global_routing
+  puts "slew violations after the second repair: [sta::max_slew_violation_count]"
+}
 lassign [report_stage_timing "after global-route repair"] setup_wns hold_wns
 
 # Antennas; the kit has no rules, so this is a check

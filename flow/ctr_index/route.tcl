@@ -12,3 +12,8 @@ set route_gate {-60.0 -40.0}
 # 344.9 ps), so this stage lowers the limit to 272 ps, which repair meets at 245 ps. The
 # SDC keeps 320 ps for every other stage and for sign-off.
 set_max_transition 272 [current_design]
+
+# Run 11's one slew miss (401.7 ps at sign-off) arose in the incremental global route after
+# hold repair: the pin read 121 ps after repair and 380 ps after that route. This level
+# repairs slew once more on the rerouted wires.
+set repair_after_reroute 1
