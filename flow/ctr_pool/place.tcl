@@ -17,22 +17,34 @@ set scan_by_clock_net 1
 # detailed placer takes a partial blockage as a full one (DPL-0036), so the blockages go
 # once global placement and repair are done, just before the first legalization.
 source flow/ctr_pool/outline.tcl
-set row_channel_blockages {}
+set partial_blockages {}
 foreach {x1 x2} [list $bank_west_x [expr {$die_width - $margin_x}]] {
   set box [list $x1 [lindex $row_channel 0] $x2 [lindex $row_channel 1]]
   set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap v $box {ord::microns_to_dbu $v}]]
   $blockage setMaxDensity 55
-  lappend row_channel_blockages $blockage
+  lappend partial_blockages $blockage
   puts "partial blockage at 55%: $box"
 }
-proc remove_row_channel_blockages {args} {
-  foreach blockage $::row_channel_blockages {
+# Spine at 50% density
+# Run 7's spine beside bank 0 held 55.4% of cell area at placement, 60.4% after the tree
+# and 61.3% at the end, against the plan's 60% a segment, and the spine beside bank 2
+# 52.8% and 59.4%. The tree's buffers and hold buffers come after placement, so both spine
+# segments are placed at 50%.
+foreach y1 [list $bank_south_y $bank_north_y] {
+  set box [list [lindex $spine 0] $y1 [lindex $spine 1] [expr {$y1 + $bank_height}]]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap v $box {ord::microns_to_dbu $v}]]
+  $blockage setMaxDensity 50
+  lappend partial_blockages $blockage
+  puts "partial blockage at 50%: $box"
+}
+proc remove_partial_blockages {args} {
+  foreach blockage $::partial_blockages {
     odb::dbBlockage_destroy $blockage
   }
-  set ::row_channel_blockages {}
-  trace remove execution detailed_placement enter remove_row_channel_blockages
+  set ::partial_blockages {}
+  trace remove execution detailed_placement enter remove_partial_blockages
 }
-trace add execution detailed_placement enter remove_row_channel_blockages
+trace add execution detailed_placement enter remove_partial_blockages
 
 # M5 over the partitions
 # A partition's view keeps only a ring of M5 obstruction along its edges (flow/abstract.tcl),
