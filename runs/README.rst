@@ -360,6 +360,16 @@ this folder, each named after its subject.
      - 0
      - 3,415
      - ``index_route.rst``
+   * - ``ctr_index-a``, run 12 (pipeline inputs at 730 ps, reroute repair, port-skew ECO)
+     - ``ee1c8e7``
+     - detailed route, ECO, sign-off
+     - +2.8 (+7.0 in the ECO stage)
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 3,389
+     - ``index_route.rst``
    * - ``ctr_pool-a``, run 3 (head with summaries and per-lane gates)
      - ``b8b5f28`` with the grid of ``3bad181``
      - tree (stopped)

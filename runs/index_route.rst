@@ -522,3 +522,70 @@ The project's floorplan check (utilization 43.4%) and scan shift (two chains,
 
 ``ctr_index-a_final.png`` is now run 11's final layout before fill. The top's run 8
 is built on run 11's views (``runs/top_clock_tree.rst``).
+
+Run 12: input budget, reroute repair and port skew
+--------------------------------------------------
+
+Run 12 (``ee1c8e7``) takes three changes, one for each of run 11's open items
+and one for the top's run 8:
+
+- The index's constraints count 730 ps for the pipelines' inputs, in place of
+  the top's 650 ps. On run 11's final database, ``pipe0_valid`` reached
+  ``u_pipe0.taken`` through a hold buffer of 102 ps at SS, and ``pipe1_meta[44]``
+  through two, while the same paths had 55 to 60 ps of hold slack at FF. The
+  earlier stages had padded them against a later tree, and nothing asked them for
+  setup beyond the index's own 650 ps. The tighter budget holds every stage to the
+  room that the top needs for its port buffer and wire.
+- The route stage repairs slew once more after the incremental global route
+  that follows hold repair (``repair_after_reroute``, index only). After that
+  route 5 pins were over the stage's 272-ps target; after the second repair and
+  its own incremental route, 4.
+- The threshold-only ECO first narrows the port registers' clock spread. It
+  takes the register furthest from the mean arrival and moves one cell on its
+  clock path, leaf first, one flavour faster if it is late (slower if early),
+  while the spread narrows and setup and hold stand. Tried on run 11's routed
+  database, five buffers took the spread from 66.3 to 39.0 ps at SS, with setup
+  at +7.5 ps and hold at +8.8 ps. The cause there was a level-2 net of 55 fF
+  whose 97-ps slew slowed two leaf buffers (``clkbuf_leaf_37`` and ``_38``),
+  which clock pipelines 0 and 1's ``lane_valid`` and ``lane_drop``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 11
+     - Run 12
+   * - After detailed placement, slow corner (ps)
+     - +4.2
+     - +2.7
+   * - After the tree and repair (setup / hold, ps)
+     - -1.4 / +9.1
+     - +15.2 / -16.8
+   * - After global-route repair (ps)
+     - +15.0 / +6.6
+     - +6.8 / -4.4
+   * - Detailed-route violations
+     - 0 after 19 iterations (58 min)
+     - 0 after 11 iterations (52 min)
+   * - Extracted wires, before the threshold-only ECO (ps)
+     - +17.5 / +6.1
+     - +7.0 / -1.6
+   * - Port-register spread at SS, the ECO's own count
+     - 66.3 ps (replay)
+     - 47.0 ps, then 38.4 ps (one buffer, ``clkbuf_2_3__f_clk_regs``)
+   * - After the ECO (ps)
+     - +17.5 / +6.1
+     - +7.0 / +1.3
+   * - Utilization
+     - 43.4%
+     - 43.3%
+
+``signoff run signoff/ctr_index.toml`` on run 12 ended **SIGNOFF PASS** with 26
+checks passed: setup +2.8 ps, hold +4.8 ps, port-register skew 39.7 ps, clock
+slew 38.7 ps, IR drop 0.291%, utilization 43.3%. The router check, DRC and LVS
+pass, and so does data slew. The pending rows for the clocks and for data slew
+are removed. The project's floorplan check (utilization 43.3%) and scan shift
+(two chains, 2,049 flops) pass on run 12.
+
+``ctr_index-a_final.png`` is now run 12's final layout before fill. The top's run 9
+is built on run 12's views (``runs/top_clock_tree.rst``).

@@ -20,18 +20,18 @@ ctr_index-a,bench_measure_end_ns,7706
 ctr_index-a,bench_measure_start_ns,1706
 ctr_index-a,bench_peak_updates_per_cycle,16
 ctr_index-a,bench_updates_per_kcycle,16000
-ctr_index-a,cell_area_um2,3416.27
+ctr_index-a,cell_area_um2,3391.21
 ctr_index-a,core_area_um2,22404.2
 ctr_index-a,die_area_um2,22469.5
 ctr_index-a,excepted_endpoints,0
 ctr_index-a,exceptions,4
-ctr_index-a,hold_slack_ns,0.006093
+ctr_index-a,hold_slack_ns,0.004838
 ctr_index-a,period_ns,1
-ctr_index-a,power_mw,24.1141
-ctr_index-a,setup_slack_ns,0.011986
+ctr_index-a,power_mw,23.972
+ctr_index-a,setup_slack_ns,0.002818
 ctr_index-a,synth_cells,22794
 ctr_index-a,timed_endpoints,10964
-ctr_index-a,wire_length_um,393731
+ctr_index-a,wire_length_um,390929
 ctr_pool-a,bench_heavy_conflict_lost_cycles,15
 ctr_pool-a,bench_measure_end_ns,7706
 ctr_pool-a,bench_measure_start_ns,1706
