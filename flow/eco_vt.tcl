@@ -117,6 +117,15 @@ proc swap_stands {step before_max before_min} {
   return [expr {[wns max] >= min($before_max, $::setup_margin) && [wns min] >= $before_min}]
 }
 
+# The master one flavour up or down, or NULL where there is none or where a faster one would
+# take the SLVT share over its bound
+proc allowed_master {inst step} {
+  if {$step > 0 && [flavour_of $inst] eq "L" && [slvt_share] >= $::slvt_bound} {
+    return NULL
+  }
+  return [next_master $inst $step]
+}
+
 # Passes over the failing paths, the worst first: each cell on them moves one flavour in the
 # step's direction where that stands, faster ones only while the SLVT share stays under its
 # bound. Returns the number of cells changed.
@@ -133,8 +142,8 @@ proc swap_passes {min_max corner margin step label} {
     set changed 0
     foreach cells $cell_lists {
       foreach inst $cells {
-        set master [next_master $inst $step]
-        if {$master eq "NULL" || ($step > 0 && [flavour_of $inst] eq "L" && [slvt_share] >= $::slvt_bound)} {
+        set master [allowed_master $inst $step]
+        if {$master eq "NULL"} {
           continue
         }
         set old [$inst getMaster]
@@ -267,8 +276,8 @@ proc reduce_port_skew {} {
     set step [expr {$worst > 0 ? 1 : -1}]
     set moved 0
     foreach inst [clock_path_cells $pin] {
-      set master [next_master $inst $step]
-      if {$master eq "NULL" || ($step > 0 && [flavour_of $inst] eq "L" && [slvt_share] >= $::slvt_bound)} {
+      set master [allowed_master $inst $step]
+      if {$master eq "NULL"} {
         continue
       }
       set old [$inst getMaster]

@@ -28,11 +28,10 @@ freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
 - `ctr_bank` is routed, streamed to GDS and **signed off**: `signoff run
   signoff/ctr_bank.toml` ended SIGNOFF PASS on the layout that `make` builds,
   ECO stage included (`runs/bank_backend.rst`).
-- `ctr_index-a` is routed, streamed to GDS and has run through `signoff run` (run 11,
-  `runs/index_route.rst`). Detailed routing ends with no violations, and DRC in the
-  checked windows, LVS, timing (setup +12.0 ps, hold +6.1 ps) and clock slew (28.4 ps at
-  TT) pass. Open are port-register skew (64.2 ps against 50 ps) and the slew on one
-  write-data net (401.7 ps against 320 ps).
+- `ctr_index-a` is routed, streamed to GDS and **signed off**: `signoff run
+  signoff/ctr_index.toml` ended SIGNOFF PASS with 26 checks on run 12
+  (`runs/index_route.rst`): setup +2.8 ps, hold +4.8 ps, port-register skew 39.7 ps,
+  clock slew 38.7 ps at TT, IR drop 0.291%.
 - `ctr_pool-a` is routed with no router violations, streamed to GDS and has run through
   `signoff run` (run 7, built on the index's run 9, `runs/top_clock_tree.rst`). Timing
   (setup +7.4 ps, hold +3.2 ps), data and clock slew, DRC in the checked windows, LVS and
@@ -52,19 +51,19 @@ that gave it; the run table in `runs/README.rst` gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +48.2 ps, index +12.0 ps (run 11) and top +7.4 ps (run 7) at sign-off; flat -15.01 ps on the index's pipeline inputs (run 7 with index run 9); top on the index's run 11, -44.4 ps after the tree (run 8, stopped) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| Hold at FF, 8 ps uncertainty | no negative slack | bank +7.5 ps, index +6.1 ps (run 11) and top +3.2 ps (run 7) at sign-off; flat +3.23 ps (run 7) | same, `scripts/flat_timing/run.sh` |
+| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +48.2 ps, index +2.8 ps (run 12) and top +7.4 ps (run 7) at sign-off; flat -15.01 ps on the index's pipeline inputs (run 7 with index run 9); top on the index's run 11, -44.4 ps after the tree (run 8, stopped) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Hold at FF, 8 ps uncertainty | no negative slack | bank +7.5 ps, index +4.8 ps (run 12) and top +3.2 ps (run 7) at sign-off; flat +3.23 ps (run 7) | same, `scripts/flat_timing/run.sh` |
 | Sustained rate | at least 99% of the peak | 100% (16,000 updates per 1,000 cycles, peak 16 per cycle) | bench `test=workload`, `runs/bench_first_pass.rst` |
 | Latency, accepted to counter written | at most 11 cycles without contention | 10 from an empty queue and after a repaid conflict; 11 for the group that waited on a read-and-clear | `scripts/latency/run.sh` |
-| Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% and index 43.4% (run 11) at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
+| Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% and index 43.3% (run 12) at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
 | Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine beside bank 0 holds 61.3% of cell area (run 7, open) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
 | Outline | about twice as wide as tall | 317.952 x 209.520 um built, 319.680 x 209.520 um derived (1.53 to 1, see the plan) | `doc/plan.rst`, Outline at RTL freeze |
 | SLVT share | at most 35% of cells | bank 20%, index 17%, top 18% at synthesis | `runs/first_synthesis.rst` |
-| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | bank 0.757%, index 0.241% (run 11) at sign-off; top 7.18% on VDD and 6.77% on VSS (runs 5 to 7, open); added at the banks up to 7.9% (run 6) | `runs/bank_backend.rst`, `runs/index_route.rst`, `scripts/ir_sum/run.sh` |
-| Clock slew | 60 ps at TT | bank 50.4 ps, index 28.4 ps (run 11); top passes (run 7); index port-register skew 64.2 ps against 50 ps (run 11, open) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| DRC and LVS | clean | bank clean; index clean in the checked windows with no router violations (run 11); top clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations (run 7) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | bank 0.757%, index 0.291% (run 12) at sign-off; top 7.18% on VDD and 6.77% on VSS (runs 5 to 7, open); added at the banks up to 7.9% (run 6) | `runs/bank_backend.rst`, `runs/index_route.rst`, `scripts/ir_sum/run.sh` |
+| Clock slew | 60 ps at TT | bank 50.4 ps, index 38.7 ps (run 12); top passes (run 7); index port-register skew 39.7 ps against 50 ps (run 12) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| DRC and LVS | clean | bank clean; index clean in the checked windows with no router violations (run 12); top clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations (run 7) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 | Bench coverage and mutants (top) | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.6% branches, 90% and 95% | `runs/bench_first_pass.rst` |
-| Cells | about 111,000 placed | bank 11,914 routed (x 4), index 28,267 routed (run 11), top 29,910 routed (run 7): 105,833 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Cells | about 111,000 placed | bank 11,914 routed (x 4), index 27,964 routed (run 12), top 29,910 routed (run 7): 105,833 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 
 ## Building
 
