@@ -18,8 +18,9 @@ set clock_min_layer M2
 set max_utilization 80
 # Detailed routing starts only this close to timing (setup and hold WNS in ps).
 set route_gate {-10.0 -5.0}
-# A level may repair slew once more after the incremental global route that follows hold
-# repair and legalization, since that route can lengthen the nets that repair had met.
+# A level may repair once more after the incremental global route that follows hold
+# repair and legalization, since that route can lengthen the nets that repair had met:
+# 1 repairs slew and capacitance, 2 setup and hold as well.
 set repair_after_reroute 0
 set level_route flow/$::env(LEVEL)/route.tcl
 if {[file exists $level_route]} {
@@ -50,6 +51,12 @@ estimate_parasitics -global_routing
 if {$repair_after_reroute} {
   puts "slew violations after the incremental global route: [sta::max_slew_violation_count]"
   repair_design -slew_margin 10 -cap_margin 10
+  if {$repair_after_reroute > 1} {
+    report_stage_timing "after the incremental global route"
+    repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization $max_utilization
+    repair_timing -hold -hold_margin 12 -setup_margin 5 -max_utilization $max_utilization \
+      -max_buffer_percent 40
+  }
   global_connect
   global_route -start_incremental
   adopt_into_regions

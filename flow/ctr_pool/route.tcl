@@ -26,3 +26,8 @@ set_max_transition 220 [current_design]
 # bank 1's queue, while the top, timed on the banks' views, read +18.2 ps and more on every
 # pin of bank 1. Paths into the partitions get 30 ps more hold uncertainty for repair.
 set_clock_uncertainty -hold 38 [get_pins {u_bank*/clk u_index/clk}]
+# Repair after the reroute
+# Run 9's repair on the global-route wires ended at +12.0 ps of hold, and the incremental
+# route that placed and wired its 2,119 hold buffers left -41.4 ps of setup and -27.7 ps
+# of hold. This level repairs setup and hold once more on the rerouted wires.
+set repair_after_reroute 2
