@@ -25,22 +25,6 @@ foreach {x1 x2} [list $bank_west_x [expr {$die_width - $margin_x}]] {
   lappend partial_blockages $blockage
   puts "partial blockage at 55%: $box"
 }
-# Spine at 90% density
-# Run 7's spine beside bank 0 held 55.4% of cell area at placement, 60.4% after the tree
-# and 61.3% at the end, against the plan's 60% a segment; the tree's buffers and the hold
-# buffers of the top's own registers add about six points after placement. A partial
-# blockage over both spine segments during global placement leaves them less full: in two
-# placement trials on the index's run 11 views (4 threads), 50% left the segment beside
-# bank 0 at 32.2% with setup at -94.8 ps, and 80% left it at 46.1% with -54.1 ps, against
-# 55.4% and -42.3 ps with none (run 8, 8 threads). At 90% a third trial left it at 50.3%
-# with -38.1 ps, which leaves room for the tree and the hold buffers.
-foreach y1 [list $bank_south_y $bank_north_y] {
-  set box [list [lindex $spine 0] $y1 [lindex $spine 1] [expr {$y1 + $bank_height}]]
-  set blockage [odb::dbBlockage_create [ord::get_db_block] {*}[lmap v $box {ord::microns_to_dbu $v}]]
-  $blockage setMaxDensity 90
-  lappend partial_blockages $blockage
-  puts "partial blockage at 90%: $box"
-}
 proc remove_partial_blockages {args} {
   foreach blockage $::partial_blockages {
     odb::dbBlockage_destroy $blockage
