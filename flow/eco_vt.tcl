@@ -308,9 +308,61 @@ set swaps_skew [reduce_port_skew]
 
 # Setup at the slow corner first, then hold at the fast corner.
 set swaps_up [swap_passes max slow $setup_margin 1 setup]
+
+# Clock gates whose enable still misses setup
+# A clock gate sits high in its tree, well ahead of the registers whose clock it gates, so
+# the enable has less than a period from the registers that launch it. In the top's run 11
+# the head's data clock gate was clocked at 215 ps and the register that launched its enable
+# at 517 ps, and after the setup passes above its enable still missed by 7.2 ps with every
+# cell on the path in the fastest flavour. This step moves the cells on such a gate's own
+# clock path (leaf first) one flavour slower, which clocks the gate, and the registers behind
+# it, later. A move stands only if the worst setup slack improves by at least 0.5 ps and hold
+# stays as the passes require; the worst slack is the minimum over every path, so no other
+# path falls below it.
+proc delay_gate_clocks {} {
+  set changed 0
+  for {set round 0} {$round < 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 \
+      -endpoint_path_count 1 -slack_max $::setup_margin -sort_by_slack]
+    if {[llength $paths] == 0} {
+      break
+    }
+    set endpoint [get_property [lindex $paths 0] endpoint]
+    set inst [sta::sta_to_db_inst [$endpoint instance]]
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      break
+    }
+    set moved 0
+    foreach cell [clock_path_cells [get_pins [get_full_name [$endpoint instance]]/CLK]] {
+      set master [allowed_master $cell -1]
+      if {$master eq "NULL"} {
+        continue
+      }
+      set old [$cell getMaster]
+      set before_max [wns max]
+      set before_min [wns min]
+      swap $cell $master
+      if {[wns max] >= $before_max + 0.5 && [wns min] >= min($before_min, 0.0)} {
+        puts [format "  %s to %s for %s: setup WNS %.1f ps, hold WNS %.1f ps" [$cell getName] \
+          [$master getName] [$inst getName] [wns max] [wns min]]
+        set moved 1
+        incr changed
+        break
+      }
+      swap $cell $old
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  puts [format "clock gates: %d clock-path cells one flavour slower, setup WNS %.1f ps" \
+    $changed [wns max]]
+  return $changed
+}
+set swaps_gate [delay_gate_clocks]
 set swaps_down [swap_passes min fast $hold_margin -1 hold]
-puts [format "threshold swaps: %d for port skew, %d faster, %d slower; SLVT share %.1f%%" \
-  $swaps_skew $swaps_up $swaps_down [slvt_share]]
+puts [format "threshold swaps: %d for port skew, %d faster, %d slower on gate clocks, %d slower; SLVT share %.1f%%" \
+  $swaps_skew $swaps_up $swaps_gate $swaps_down [slvt_share]]
 report_stage_timing "after the ECO"
 
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
