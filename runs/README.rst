@@ -430,3 +430,33 @@ this folder, each named after its subject.
      -
      -
      - ``top_clock_tree.rst``
+   * - ``ctr_pool-a``, run 9 (spine blockage at 90%, on the index's run 12)
+     - ``91925c1``
+     - global-route repair (stopped at the gate)
+     - -41.4 (-208.1 before repair)
+     - -1,563.2
+     - -27.7 (-97.9 before repair)
+     - 0
+     -
+     -
+     - ``top_clock_tree.rst``
+   * - ``ctr_pool-a``, run 10 (run 9 with setup and hold repair after the reroute)
+     - ``3397e9f``
+     - global-route repair (stopped at the gate)
+     - -33.9 (-208.1 before repair)
+     - -1,342.5
+     - +11.9 (-97.9 before repair)
+     - 0
+     -
+     -
+     - ``top_clock_tree.rst``
+   * - ``ctr_pool-a``, run 11 (no spine blockage, clock-gate step in the ECO)
+     - ``8aed4d1``, ECO stage ``7f85544``
+     - detailed route, ECO, sign-off
+     - +0.8 (-35.3 before the ECO)
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 4,550
+     - ``top_clock_tree.rst``

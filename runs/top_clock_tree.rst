@@ -715,3 +715,104 @@ and wire, which takes another index run.
 The top's results in this record therefore stay those of run 7, on the index's
 run 9 views. With this commit's files, ``make`` builds the top on the index's
 run 11 views, which is run 8 and does not yet meet timing.
+
+Run 9: spine blockage and the index's run 12 (stopped at the route gate)
+-------------------------------------------------------------------------
+
+Run 9 (``91925c1``, 8 threads) is run 8's flow with a partial blockage of 90%
+over both spine segments during global placement, on the index's run 12 views
+(pipeline inputs budgeted at 730 ps). In three placement trials on the index's
+run 11 views (4 threads), 50% left the segment beside bank 0 at 32.2% of cell
+area with setup at -94.8 ps, 80% at 46.1% with -54.1 ps and 90% at 50.3% with
+-38.1 ps, against 55.4% and -42.3 ps with none (run 8).
+
+Run 9 placed at -28.7 ps and its tree ended at +1.8 ps setup and +15.0 ps
+hold, with the spine segments at 55.4% and 53.5% (budget 60%). Global routing
+read -208.1 ps and -97.9 ps. Repair on the global-route wires added 2,119 hold
+buffers and ended at +12.0 ps of hold, but the incremental route that placed
+and wired them left -41.4 ps of setup and -27.7 ps of hold, and the stage
+stopped at its gate (-30/-10 ps). The worst setup paths were:
+
+- ``u_sched.u_head.want[175]`` into the enable of the head's data clock gate,
+  which the tree clocks at 212 ps against 505 ps at the launching register;
+- bank 1's read-and-clear done flag into ``u_cmd.resp_data[103]``, through a
+  long chain of wire buffers; bank 1's clock feed buffer drove a 49 fF wire at
+  183 ps of slew.
+
+The worst hold paths ran from ``u_head.upd_entry`` into pins of banks 1 and 3.
+A scratch test on the stopped database (a full global route, a second repair
+and another reroute) went from -92.4/-24.2 ps to -66.2/+12.0 ps and then
+-67.3/+12.0 ps: setup is not repaired back on a fresh global route. The route
+stage now repairs setup and hold once more after the incremental route
+(``3397e9f``), which the top sets.
+
+Run 10: the repair after the reroute, with the spine blockage (stopped)
+------------------------------------------------------------------------
+
+Run 10 (``3397e9f``, 8 threads) is run 9 with the second setup and hold repair
+after the incremental route. It was rebuilt from synthesis on rebuilt partition
+views (the bank and the index's run 12, both rebuilt from a clean build folder;
+the index's stages and its sign-off run came out as before). Up to the global
+route it repeated run 9 exactly: -28.7 ps after legalization, +1.8/+15.0 ps
+after the tree, -208.1/-97.9 ps on the global-route wires and -41.4/-27.7 ps
+after the incremental route. The second repair left 4 slew misses and ended at
+-33.9 ps of setup and +11.9 ps of hold, still outside the gate (-30 ps), and
+the stage stopped. The worst setup path was again a ``want`` register of the
+head (``want[172]``) into the enable of the head's data clock gate, then bank
+1's read-and-clear data into ``u_cmd.resp_data`` (-32.7 ps and eight more
+endpoints from -30.4 to -24.2 ps). Hold passed.
+
+Run 11: no spine blockage, repair after the reroute, clock-gate ECO
+--------------------------------------------------------------------
+
+Run 11 (``8aed4d1``, 8 threads, built beside run 10 on the same partition
+views) is run 10 without the spine blockage, which leaves the spine to the
+placer as in run 7. It placed at -30.6 ps, and its tree ended at +14.9 ps of
+setup and +15.0 ps of hold (run 10: +1.8 and +15.0). Global routing read
+-130.5 ps and -54.2 ps (run 10: -208.1 and -97.9). Repair added 1,015 hold
+buffers (run 10: 2,119), and after the incremental route the second repair
+ended at -28.8 ps of setup and +12.0 ps of hold, inside the gate, with one
+endpoint failing: the head's data clock-gate enable, from ``want[173]``, with
+the gate clocked at 215 ps and the launching register at 517 ps. Detailed
+routing ended with no violations after 9 iterations (49 minutes).
+
+On the extracted wires setup was -35.3 ps on 512.7 ps of total negative slack,
+hold +13.0 ps. The threshold ECO's setup passes moved 125 cells to a faster
+flavour and left -7.2 ps, again at the data clock gate's enable (from
+``u_sched.rc_take[14]``), with every cell on that path already in the fastest
+flavour. A sign-off run on that database read the same miss (-7.165 ps, one of
+11,279 endpoints), and passed every other check but the IR drop.
+
+The ECO got a step for such gates (``7f85544``): the cells on the gate's own
+clock path move one flavour slower, leaf first, each kept only if the worst
+setup slack improves and hold stands. Two buffers moved to the regular
+threshold (``clkbuf_leaf_2_clk``, ``clkbuf_1_1__f_clk``) and setup went to
++0.8 ps, hold to +11.4 ps. The index's ECO stage, rerun with the new script in
+a scratch folder, wrote a byte-identical database.
+
+The spine segment between bank 0 and the index holds 60.8% of its cell area
+against 60% (the project's floorplan check on run 11's final database), and the
+one between bank 2 and the index 58.7%.
+
+Sign-off of run 11 (``signoff run signoff/ctr_pool.toml -D rev=a -j 7
+--record``, on the database with the clock-gate step) ended SIGNOFF OPEN with
+28 checks passed and the IR drop open: setup +0.824 ps at SS on 11,279
+endpoints, hold +11.4 ps at FF, and DRC in the checked windows, LVS, the
+router check, data and clock slew, scan and the partitions' levels (the bank's
+and the index's run 12 sign-off runs, SIGNOFF PASS) pass. The IR drop is as in
+runs 5 to 7: 7.18% on VDD at bank 1 and 6.77% on VSS at bank 0.
+
+The project's checks on run 11 with the index's run 12:
+
+- flat timing (``scripts/flat_timing/run.sh a``) passes all 25 items: setup
+  +0.82 ps at SS in the functional mode (from ``u_sched.rc_take[14]`` into the
+  skid's copy pointers) and hold +6.77 ps at FF, inside the index's pipeline 0;
+- the summed IR drop fails at every bank, up to 7.94% on VDD at bank 1 against
+  3%, and passes at the index (1.60%);
+- scan shift passes through the top's 13 chains (15,248 flops);
+- the floorplan check fails only on the spine's budget (60.8%, above).
+
+Run 11's spine, like run 7's, is over the plan's budget by under one point,
+and run 10, with the blockage that met it, did not meet timing at its route
+gate. Both are listed: the spine as open in the README, and the blockage as
+the route gate's cost in runs 9 and 10. Run 11 is the top that ``make`` builds.

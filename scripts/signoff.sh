@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Sign-off of one revision: the sign-off command on every level, then the project's own checks
 #   scripts/signoff.sh [REV]     REV is a (default) or b; make signoff builds the layouts first
+# SIGNOFF_ARGS adds options to each run of the sign-off command, such as "-j 7 --record".
 # Every step runs; the script fails at the end if any step failed or a level is not signed off.
 set -u -o pipefail
 cd "$(dirname "$0")/.."
@@ -38,7 +39,8 @@ signoff_step() {
   local name=$1
   shift
   local start=$SECONDS
-  signoff run "$@" > "$out/$name.log" 2>&1
+  # shellcheck disable=SC2086
+  signoff run "$@" ${SIGNOFF_ARGS:-} > "$out/$name.log" 2>&1
   local verdict
   verdict=$(grep -E '^SIGNOFF [A-Z]+' "$out/$name.log" | tail -1)
   case "$verdict" in

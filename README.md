@@ -9,7 +9,7 @@ sub-banks in four bank partitions, where a read-add-write pipeline adds them to
 profiles over APB4. The block is implemented in ASAP7 at 1.0 GHz in three levels:
 the top `ctr_pool`, one `ctr_index` partition and four copies of `ctr_bank`.
 
-![Routed top, revision A (run 7): the index on the west, four banks, the top's logic in the channels and the edge strips](runs/ctr_pool-a_final.png)
+![Routed top, revision A (run 11): the index on the west, four banks, the top's logic in the channels and the edge strips](runs/ctr_pool-a_final.png)
 
 The specification is in `doc/plan.rst` (design, pipeline, credit loops, resets,
 floorplan and sizes), `doc/interface.rst` (ports and registers) and
@@ -29,41 +29,38 @@ freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
   signoff/ctr_bank.toml` ended SIGNOFF PASS on the layout that `make` builds,
   ECO stage included (`runs/bank_backend.rst`).
 - `ctr_index-a` is routed, streamed to GDS and **signed off**: `signoff run
-  signoff/ctr_index.toml` ended SIGNOFF PASS with 26 checks on run 12
+  signoff/ctr_index.toml` ended SIGNOFF PASS with 27 checks on run 12
   (`runs/index_route.rst`): setup +2.8 ps, hold +4.8 ps, port-register skew 39.7 ps,
   clock slew 38.7 ps at TT, IR drop 0.291%.
 - `ctr_pool-a` is routed with no router violations, streamed to GDS and has run through
-  `signoff run` (run 7, built on the index's run 9, `runs/top_clock_tree.rst`). Timing
-  (setup +7.4 ps, hold +3.2 ps), data and clock slew, DRC in the checked windows, LVS and
-  the router check pass. Open are the static IR drop over the banks (7.2%), the spine's
-  cell area (61.3% against 60%) and the index's level. Flat timing across the levels
-  misses setup by 15.0 ps, from the `pipe2_valid` port into the index. With the index's run 11 views the
-  top misses setup by 44.4 ps after its tree on the index's pipeline inputs (run 8,
-  stopped), so `make` does not yet build a top that meets timing.
-- `make signoff` ran as a whole on `5f719ed`, the state before these runs
-  (`runs/make_signoff.rst`).
+  `signoff run` (run 11, built on the bank and the index's run 12,
+  `runs/top_clock_tree.rst`): SIGNOFF OPEN with 28 checks passed and one open, the static
+  IR drop over the banks (7.18%). Timing (setup +0.8 ps, hold +11.4 ps), data and clock
+  slew, DRC in the checked windows, LVS, the router check and the partitions' levels pass.
+  Flat timing across the levels passes (setup +0.82 ps, hold +6.77 ps). The project's
+  floorplan check fails on the spine's cell area (60.8% against 60%).
 - `ctr_index-b` (revision B) is placed and has a tree; its route stage stopped at the
-  gate (-85.5 ps setup, -52.5 ps hold after global-route repair). The revision B top is
-  not built.
+  gate in its first run (-85.5 ps setup, -52.5 ps hold after global-route repair). The
+  revision B top is not built.
 
 Every open item is in `signoff/pending` with its figure. Each figure below names the run
 that gave it; the run table in `runs/README.rst` gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +48.2 ps, index +2.8 ps (run 12) and top +7.4 ps (run 7) at sign-off; flat -15.01 ps on the index's pipeline inputs (run 7 with index run 9); top on the index's run 11, -44.4 ps after the tree (run 8, stopped) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| Hold at FF, 8 ps uncertainty | no negative slack | bank +7.5 ps, index +4.8 ps (run 12) and top +3.2 ps (run 7) at sign-off; flat +3.23 ps (run 7) | same, `scripts/flat_timing/run.sh` |
+| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +48.2 ps, index +2.8 ps (run 12) and top +0.8 ps (run 11) at sign-off; flat +0.82 ps (run 11 with index run 12); top on the index's run 11, -44.4 ps after the tree (run 8, stopped) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Hold at FF, 8 ps uncertainty | no negative slack | bank +7.5 ps, index +4.8 ps (run 12) and top +11.4 ps (run 11) at sign-off; flat +6.77 ps (run 11) | same, `scripts/flat_timing/run.sh` |
 | Sustained rate | at least 99% of the peak | 100% (16,000 updates per 1,000 cycles, peak 16 per cycle) | bench `test=workload`, `runs/bench_first_pass.rst` |
 | Latency, accepted to counter written | at most 11 cycles without contention | 10 from an empty queue and after a repaid conflict; 11 for the group that waited on a read-and-clear | `scripts/latency/run.sh` |
 | Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% and index 43.3% (run 12) at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
-| Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine beside bank 0 holds 61.3% of cell area (run 7, open) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
+| Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine segment between bank 0 and the index holds 60.8% of cell area (top run 11, open) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
 | Outline | about twice as wide as tall | 317.952 x 209.520 um built, 319.680 x 209.520 um derived (1.53 to 1, see the plan) | `doc/plan.rst`, Outline at RTL freeze |
 | SLVT share | at most 35% of cells | bank 20%, index 17%, top 18% at synthesis | `runs/first_synthesis.rst` |
-| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | bank 0.757%, index 0.291% (run 12) at sign-off; top 7.18% on VDD and 6.77% on VSS (runs 5 to 7, open); added at the banks up to 7.9% (run 6) | `runs/bank_backend.rst`, `runs/index_route.rst`, `scripts/ir_sum/run.sh` |
-| Clock slew | 60 ps at TT | bank 50.4 ps, index 38.7 ps (run 12); top passes (run 7); index port-register skew 39.7 ps against 50 ps (run 12) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| DRC and LVS | clean | bank clean; index clean in the checked windows with no router violations (run 12); top clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations (run 7) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | bank 0.757%, index 0.291% (run 12) at sign-off; top 7.18% on VDD and 6.77% on VSS (runs 5 to 7 and 11, open); added at the banks up to 7.94% (run 11) | `runs/bank_backend.rst`, `runs/index_route.rst`, `scripts/ir_sum/run.sh` |
+| Clock slew | 60 ps at TT | bank 50.4 ps, index 38.7 ps (run 12); top passes (run 11); index port-register skew 39.7 ps against 50 ps (run 12) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| DRC and LVS | clean | bank clean; index clean in the checked windows with no router violations (run 12); top clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations (run 11) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 | Bench coverage and mutants (top) | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.6% branches, 90% and 95% | `runs/bench_first_pass.rst` |
-| Cells | about 111,000 placed | bank 11,914 routed (x 4), index 27,964 routed (run 12), top 29,910 routed (run 7): 105,833 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Cells | about 111,000 placed | bank 11,914 routed (x 4), index 27,964 routed (run 12), top 29,475 routed (run 11): 105,095 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 
 ## Building
 
