@@ -126,6 +126,27 @@ proc allowed_master {inst step} {
   return [next_master $inst $step]
 }
 
+# Moves a cell one flavour in the step's direction where allowed_master gives a master, and
+# keeps the move if the condition, evaluated in the caller with before_max and before_min
+# set to the worst slacks before the move, holds. Returns the new master, or NULL where the
+# cell did not move.
+proc try_swap {inst step condition} {
+  set master [allowed_master $inst $step]
+  if {$master eq "NULL"} {
+    return NULL
+  }
+  set old [$inst getMaster]
+  upvar 1 before_max before_max before_min before_min
+  set before_max [wns max]
+  set before_min [wns min]
+  swap $inst $master
+  if {![uplevel 1 [list expr $condition]]} {
+    swap $inst $old
+    return NULL
+  }
+  return $master
+}
+
 # Passes over the failing paths, the worst first: each cell on them moves one flavour in the
 # step's direction where that stands, faster ones only while the SLVT share stays under its
 # bound. Returns the number of cells changed.
@@ -142,19 +163,9 @@ proc swap_passes {min_max corner margin step label} {
     set changed 0
     foreach cells $cell_lists {
       foreach inst $cells {
-        set master [allowed_master $inst $step]
-        if {$master eq "NULL"} {
-          continue
+        if {[try_swap $inst $step {[swap_stands $step $before_max $before_min]}] ne "NULL"} {
+          incr changed
         }
-        set old [$inst getMaster]
-        set before_max [wns max]
-        set before_min [wns min]
-        swap $inst $master
-        if {![swap_stands $step $before_max $before_min]} {
-          swap $inst $old
-          continue
-        }
-        incr changed
       }
     }
     incr total $changed
@@ -262,6 +273,11 @@ proc clock_path_cells {pin} {
   return $cells
 }
 
+# Whether the spread of the port registers' arrivals is now narrower than worst by 0.5 ps
+proc narrows_port_spread {pins worst} {
+  return [expr {abs([lindex [port_spread $pins] 2]) < abs($worst) - 0.5}]
+}
+
 proc reduce_port_skew {} {
   set pins [port_register_clock_pins]
   if {[llength $pins] == 0} {
@@ -276,25 +292,16 @@ proc reduce_port_skew {} {
     set step [expr {$worst > 0 ? 1 : -1}]
     set moved 0
     foreach inst [clock_path_cells $pin] {
-      set master [allowed_master $inst $step]
-      if {$master eq "NULL"} {
-        continue
-      }
-      set old [$inst getMaster]
-      set before_max [wns max]
-      set before_min [wns min]
-      swap $inst $master
-      lassign [port_spread $pins] new_mean new_pin new_worst
-      if {abs($new_worst) < abs($worst) - 0.5
-          && [wns max] >= min($before_max, $::setup_margin) && [wns min] >= min($before_min, 0.0)} {
-        puts [format "  %s to %s: %.1f ps at %s" [$inst getName] [$master getName] $new_worst \
-          [get_full_name $new_pin]]
-        lassign [list $new_mean $new_pin $new_worst] mean pin worst
+      set master [try_swap $inst $step {[narrows_port_spread $pins $worst]
+        && [wns max] >= min($before_max, $::setup_margin) && [wns min] >= min($before_min, 0.0)}]
+      if {$master ne "NULL"} {
+        lassign [port_spread $pins] mean pin worst
+        puts [format "  %s to %s: %.1f ps at %s" [$inst getName] [$master getName] $worst \
+          [get_full_name $pin]]
         set moved 1
         incr changed
         break
       }
-      swap $inst $old
     }
     if {!$moved} {
       break
@@ -334,22 +341,15 @@ proc delay_gate_clocks {} {
     }
     set moved 0
     foreach cell [clock_path_cells [get_pins [get_full_name [$endpoint instance]]/CLK]] {
-      set master [allowed_master $cell -1]
-      if {$master eq "NULL"} {
-        continue
-      }
-      set old [$cell getMaster]
-      set before_max [wns max]
-      set before_min [wns min]
-      swap $cell $master
-      if {[wns max] >= $before_max + 0.5 && [wns min] >= min($before_min, 0.0)} {
+      set master [try_swap $cell -1 {[wns max] >= $before_max + 0.5
+        && [wns min] >= min($before_min, 0.0)}]
+      if {$master ne "NULL"} {
         puts [format "  %s to %s for %s: setup WNS %.1f ps, hold WNS %.1f ps" [$cell getName] \
           [$master getName] [$inst getName] [wns max] [wns min]]
         set moved 1
         incr changed
         break
       }
-      swap $cell $old
     }
     if {!$moved} {
       break
