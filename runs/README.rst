@@ -460,3 +460,13 @@ this folder, each named after its subject.
      - 0
      - 4,550
      - ``top_clock_tree.rst``
+   * - ``ctr_index-b``, run 2 (revision A's run 12 flow)
+     - ``8aed4d1``, ECO stage ``7f85544``
+     - detailed route, ECO
+     - +12.2 (+1.3 after global-route repair)
+     - 0
+     - -25.7 (ECO stage)
+     - 0
+     - 185
+     - 3,431
+     - ``index_route.rst``

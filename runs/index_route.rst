@@ -589,3 +589,22 @@ are removed. The project's floorplan check (utilization 43.3%) and scan shift
 
 ``ctr_index-a_final.png`` is now run 12's final layout before fill. The top's run 9
 is built on run 12's views (``runs/top_clock_tree.rst``).
+
+Revision B, run 2
+-----------------
+
+Run 2 of ``ctr_index-b`` is revision A's run 12 flow on the narrower outline
+(``8aed4d1``; its ECO stage ran with ``7f85544``; 8 threads). It placed at
+44.9%, and its tree ended at +15.0 ps setup and -19.5 ps hold. Global routing
+read -167.8 ps and -23.9 ps; after repair and the slew repair on the rerouted
+wires it stood at +1.3 ps setup and -31.9 ps hold on one endpoint, inside the
+index's route gate of -60 and -40 ps. Detailed routing ended with 185
+violations after 20 iterations (69 end-of-line keep-outs, 62 shorts, 23 metal
+spacing and 15 cut spacing among them). Most lie at x 89 to 91 um, on the
+tables' read-data nets (``table_rdata``), the corner that run 11 of revision A
+cleared with its write-data buffers; the narrower outline brings the tables'
+pins closer together. The threshold ECO moved three clock-path cells for port
+skew (51.3 to 39.3 ps) and left setup at +12.2 ps; its hold report's worst path
+is from the ``rst_n`` port into ``rst_logic_n`` (-10.8 ps). Utilization is 46.8%
+(plan: 48%). The run has a GDS and views, but its sign-off command was not run,
+and the revision B top was not built.

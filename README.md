@@ -39,9 +39,10 @@ freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
   slew, DRC in the checked windows, LVS, the router check and the partitions' levels pass.
   Flat timing across the levels passes (setup +0.82 ps, hold +6.77 ps). The project's
   floorplan check fails on the spine's cell area (60.8% against 60%).
-- `ctr_index-b` (revision B) is placed and has a tree; its route stage stopped at the
-  gate in its first run (-85.5 ps setup, -52.5 ps hold after global-route repair). The
-  revision B top is not built.
+- `ctr_index-b` (revision B) is routed and streamed to GDS in its run 2
+  (`runs/index_route.rst`), with 185 router violations at the tables' read-data pins and
+  hold at -25.7 ps in its ECO stage; its sign-off command was not run. The revision B top
+  is not built.
 
 Every open item is in `signoff/pending` with its figure. Each figure below names the run
 that gave it; the run table in `runs/README.rst` gives the commit of each run.
