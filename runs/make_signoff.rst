@@ -40,3 +40,46 @@ gave for the top's run 6 on the index's run 9. The index's run 11 and the top's
 runs 7 and 8 came after this run, and ``make signoff`` was not repeated on them;
 their sign-off runs and the project's checks ran one at a time
 (``runs/index_route.rst``, ``runs/top_clock_tree.rst``).
+
+``make signoff`` on the top's run 11
+------------------------------------
+
+Every level was rebuilt from an empty build folder in this pass's last
+session, one run at a time: the bank, the index's run 12 and the top's run 11.
+``SIGNOFF_ARGS="-j 7" make THREADS=8 signoff`` then ran as a whole on
+``bf71a8e``. Its build step reran only the index's ECO stage, whose script had
+changed since the index was built; the stage wrote the same database, so
+nothing after it was rebuilt. ``scripts/signoff.sh a`` ran every step in about
+1 h 10 min, beside one layout run, and ended with 12 steps passed, 1 open and 2
+failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff_bank``
+     - SIGNOFF PASS (5 min)
+   * - ``signoff_index``
+     - SIGNOFF PASS (8 min)
+   * - ``signoff_top``
+     - SIGNOFF OPEN, 29 passed; open: ir
+   * - ``flat_timing``
+     - pass, 25 of 25 items: setup +0.82 ps at SS, hold +6.77 ps at FF
+   * - ``ir_sum``
+     - fails at every bank, up to 7.94% against 3%; passes at the index
+   * - ``floorplan_top``
+     - fails ``channels/budget``: the spine segment between bank 0 and the
+       index holds 60.8% against 60%
+   * - ``flat_timing``, ``ir_sum`` with bad inputs
+     - pass (each bad input is rejected)
+   * - ``floorplan_bank``, ``floorplan_index``
+     - pass
+   * - Scan shift on the three final netlists
+     - pass (the top: 13 chains, 15,248 flops)
+   * - ``latency``, ``xprop``
+     - pass
+
+The next commit (``e532b64``) only restructures the ECO script. Rerun in
+scratch folders on the index's and the top's routed databases, it wrote
+byte-identical databases; ``make signoff`` was not repeated on it.
