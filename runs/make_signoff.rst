@@ -45,7 +45,7 @@ their sign-off runs and the project's checks ran one at a time
 ------------------------------------
 
 Every level was rebuilt from an empty build folder in this pass's last
-session, one run at a time: the bank, the index's run 12 and the top's run 11.
+session, each by its own make target: the bank, the index's run 12 and the top's run 11.
 ``SIGNOFF_ARGS="-j 7" make THREADS=8 signoff`` then ran as a whole on
 ``bf71a8e``. Its build step reran only the index's ECO stage, whose script had
 changed since the index was built; the stage wrote the same database, so

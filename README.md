@@ -39,6 +39,9 @@ freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
   slew, DRC in the checked windows, LVS, the router check and the partitions' levels pass.
   Flat timing across the levels passes (setup +0.82 ps, hold +6.77 ps). The project's
   floorplan check fails on the spine's cell area (60.8% against 60%).
+- `make signoff` ran as a whole on `bf71a8e` after every level was rebuilt from an empty
+  build folder (`runs/make_signoff.rst`): 12 steps passed; the top's IR drop is open, and
+  the summed IR drop and the spine's budget fail.
 - `ctr_index-b` (revision B) is routed and streamed to GDS in its run 2
   (`runs/index_route.rst`), with 185 router violations at the tables' read-data pins and
   hold at -25.7 ps in its ECO stage; its sign-off command was not run. The revision B top
