@@ -9,7 +9,9 @@
 # 10.368 um and the row channel 10.800 um, the widest steps under the 12 um limit.
 # Revision B gives the east 8.640 um (160 sites) to a neighbour: the banks move west by
 # that much with their layout unchanged, and the index becomes that much narrower.
-set revision_cut [dict get {a 0 b 8.640} $::env(REV)]
+# A partition reads this outline for its placements, which both revisions share, and names
+# the revision in rev.
+set revision_cut [dict get {a 0 b 8.640} [expr {[info exists rev] ? $rev : $::env(REV)}]]
 set margin_x 1.728
 # The top's logic fills the channels, so strips along the south and north edges give it
 # room beside the channels' ends: at 2.16 and 4.32 um the first trees at the top could
