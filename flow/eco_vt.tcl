@@ -365,6 +365,55 @@ puts [format "threshold swaps: %d for port skew, %d faster, %d slower on gate cl
   $swaps_skew $swaps_up $swaps_gate $swaps_down [slvt_share]]
 report_stage_timing "after the ECO"
 
+# Router violations left by the route stage
+# Detailed routing stops after 20 iterations, and a level's corner can end there with a few
+# markers; the index's u_pipe1 table corner ended with 4 shorts once its supply pins changed.
+# The nets in the route stage's final markers lose their wires, and the router routes them
+# again around the rest, which it keeps.
+proc reroute_marked_nets {} {
+  set report $::env(BUILD)/reports/6_route_drc.rpt
+  if {![file exists $report]} {
+    error "no router report of the route stage: $report"
+  }
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set names {}
+  foreach {whole sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+    # Split, not a list: net names keep their escaped brackets.
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.*)$} $source -> name]} {
+        lappend names $name
+      }
+    }
+  }
+  set names [lsort -unique $names]
+  set markers [regexp -all {violation type:} $text]
+  if {$markers == 0} {
+    puts "router violations after the route stage: none"
+    return
+  }
+  if {[llength $names] == 0} {
+    error "$markers router violations after the route stage, and none names a net"
+  }
+  set block [ord::get_db_block]
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "router report names net $name, which the database lacks"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "router violations after the route stage: $markers; rerouting [llength $names] nets: $names"
+  detailed_route -output_drc $::env(BUILD)/reports/6_eco_drc.rpt -droute_end_iter 20 -verbose 1
+  check_antennas -report_file $::env(BUILD)/reports/6_eco_antennas.rpt
+  global_connect
+  puts "router violations after the ECO's reroute: [drt::detailed_route_num_drvs]"
+}
+reroute_marked_nets
+
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/6_eco_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \
