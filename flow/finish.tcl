@@ -35,6 +35,12 @@ if {![design_is_routed]} {
 }
 report_utilization $reports/6_final_util.rpt
 
+# A partition's supply pins at the top's drop points
+if {$::env(LEVEL) in {ctr_bank ctr_index}} {
+  source flow/partition_grid.tcl
+  set_supply_pins_at_drop_points
+}
+
 # Database, DEF and netlist
 write_db $::env(BUILD)/6_final.odb
 write_def $::env(BUILD)/6_final.def
