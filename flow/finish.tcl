@@ -35,8 +35,13 @@ if {![design_is_routed]} {
 }
 report_utilization $reports/6_final_util.rpt
 
-# A partition's supply pins at the top's drop points
-if {$::env(LEVEL) in {ctr_bank ctr_index}} {
+# The index's supply pins at the top's drop points
+# The bank takes them at its grid stage (flow/ctr_bank/pdn.tcl) and the index here, after
+# routing; each level keeps the variant whose detailed routing ended clean
+# (runs/ir_drop.rst). With the pieces as pins from the grid stage, the index's router ended
+# with 4 shorts at u_pipe1's table corner; with them set here, the bank's ended with 11
+# markers and its ECO stage's router with about 10, beside sub-bank 2's memories.
+if {$::env(LEVEL) eq "ctr_index"} {
   source flow/partition_grid.tcl
   set_supply_pins_at_drop_points
 }

@@ -76,9 +76,9 @@ proc drop_bands {net height placements} {
 
 # Supply pins at the top's drop points
 # Replaces a partition's supply pins, the whole M5 straps that pdngen made pins, with the
-# straps' pieces under the top's M8 straps of the same net. The final stage calls it, after
-# routing. The partition's placements in the top come from the top's outline, read in an
-# interpreter of its own so that its names stay apart from this level's.
+# straps' pieces under the top's M8 straps of the same net. The partition's placements in the
+# top come from the top's outline, read in an interpreter of its own so that its names stay
+# apart from this level's.
 proc set_supply_pins_at_drop_points {} {
   set outline [interp create]
   $outline eval [list set rev a]

@@ -1,8 +1,7 @@
 # Partition grid: rails, M5 straps and the memories' rails
-# pdngen makes the whole M5 straps the supply pins. The final stage keeps only their pieces at
-# the top's drop points (flow/partition_grid.tcl), after routing, so that the router works on
-# the same pins as before the change: with the pieces as pins from this stage on, the index's
-# detailed routing ended with 4 shorts at u_pipe1's table corner.
+# pdngen makes the whole M5 straps the supply pins. Each level later keeps only their pieces at
+# the top's drop points (set_supply_pins_at_drop_points in flow/partition_grid.tcl): the bank
+# right after this grid, the index at its final stage (see flow/finish.tcl).
 source flow/partition_grid.tcl
 
 # Supplies

@@ -2,6 +2,9 @@
 set memory_master fakeregfile_128x64
 source flow/partition_pdn.tcl
 
+# Supply pins at the top's drop points, from this stage on
+set_supply_pins_at_drop_points
+
 # Rail stubs beside the memories
 # The rows stop 1.08 um west of each memory, and in the first two slices the M5 straps just
 # west of the memory fall in that gap, so the last 4 to 5 um of each rail were fed from one
