@@ -109,7 +109,8 @@ pass on the RTL (see the run records, first bench pass).
      - M8 straps at most 10 um apart over the partitions, each partition's
        run fed at the top's drop points, and a script that adds the levels'
        drops.
-     - Summed-drop script (not built yet)
+     - ``scripts/ir_sum/run.sh`` (the summed drop at every partition
+       position)
    * - m4. Revision B's shift is off the routing grid. 7.4 um is 154.17 M5
        pitches.
      - minor

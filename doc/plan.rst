@@ -1032,11 +1032,24 @@ index of the earlier sizing, where the index comes to 42.8% after its tree.
 Power
 -----
 
-The top carries power on M9 from bumps on a 40-um grid, and on M8 straps at
-most 10 um apart over the partitions, which drop onto the partitions' M5
-straps. A partition's grid stops at those M5 straps, which are its supply
-pins. The north and south margins lie between the mesh's M8 straps, so each
-gets one extra M8 pair of its own for the short M5 strap pieces of its rows.
+The top carries power on M9 from bumps on a 40-um grid, and on M8 straps over
+the whole die that drop onto the partitions' M5 straps. A partition's grid
+stops at those M5 straps. Its supply pins are only the pieces of them that lie
+under the top's M8 straps of the same net, so the top's stacks land on the
+pins and nothing else, and the partition's own drop run is fed at the same
+points.
+
+The M8 straps are 1 um wide, VSS and VDD in turn every 2.457 um, so each net
+drops onto each M5 strap every 4.914 um. The south banks are mirrored, so the
+pattern must look the same from both bank rows in the bank's own frame: a
+strap centre c must satisfy 2c = y(north row) + y(south row) + bank height,
+modulo the pitch. That sum is 207.360 um, 0.972 um above a multiple of
+4.914 um, so the straps are centred at 0.486 um modulo 2.457 um: VDD at 0.486
+and VSS at 2.943 um modulo 4.914 um. The index, at the south row's height,
+sees the same pattern. ``flow/partition_grid.tcl`` derives each partition's
+pins from the top's outline and fails if the placements disagree, and the
+top's grid stage fails if any partition pin lacks an M8 strap or a stack. The
+north and south margins reach straps of both nets at this pitch.
 
 .. list-table::
    :header-rows: 1
