@@ -460,6 +460,56 @@ this folder, each named after its subject.
      - 0
      - 4,550
      - ``top_clock_tree.rst``
+   * - ``ctr_bank``, supply pins at the drop points, rail stubs
+     - ``b783d89`` (kept by ``e4080f7``)
+     - detailed route, ECO, sign-off
+     - +49.0
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 1,749
+     - ``ir_drop.rst``
+   * - ``ctr_bank``, pins set on the final database (stopped)
+     - ``58d67ec``
+     - ECO stage's detailed route (stopped)
+     -
+     -
+     -
+     - 0
+     - 11 (route stage), about 10 (ECO)
+     -
+     - ``ir_drop.rst``
+   * - ``ctr_index-a``, pins at the drop points from the grid stage
+     - ``b783d89``, ECO reroute ``64aa773``
+     - detailed route, ECO
+     - +8.7 (ECO stage)
+     - 0
+     - +0.1 (ECO stage)
+     - 0
+     - 4, then 2 after the ECO's reroute
+     -
+     - ``ir_drop.rst``
+   * - ``ctr_index-a``, run 13 (run 12 with the pins set on the final database)
+     - ``58d67ec`` (kept by ``e4080f7``)
+     - detailed route, ECO, sign-off
+     - +2.8
+     - 0
+     - +4.8
+     - 0
+     - 0
+     - 3,391
+     - ``ir_drop.rst``
+   * - ``ctr_pool-a``, run 12 (drop-point grid, bank of ``b783d89``, index run 13)
+     - ``e4080f7``
+     - global-route repair (stopped at the gate)
+     - -76.5 (-236.5 before repair)
+     - -1,745.6
+     - +12.0 (-98.5 before repair)
+     - 0
+     -
+     -
+     - ``ir_drop.rst``
    * - ``ctr_index-b``, run 2 (revision A's run 12 flow)
      - ``8aed4d1``, ECO stage ``7f85544``
      - detailed route, ECO

@@ -136,3 +136,42 @@ Partition runs
   figures: setup +2.8 ps, hold +4.8 ps. Its own drop, fed at the new pins, is
   0.21% (VDD) and 0.30% (VSS), against 0.20% and 0.29% fed over the whole
   straps.
+
+Top run 12 (stopped at the route gate)
+--------------------------------------
+
+Run 12 (``e4080f7``, 8 threads) is run 11's flow on the new grid and the new
+partition views (the bank of ``b783d89``, index run 13). Its grid stage found
+every partition pin under an M8 strap of its net with a stack (2,007 VDD and
+2,098 VSS pins). Placement and the tree repeated run 11's figures exactly
+(-30.6 ps after legalization, +14.9/+15.0 ps after the tree): neither stage
+sees M8 or the partitions' supply pins.
+
+Global routing then differed. It used 575,885 um of wire against run 11's
+555,964, and M6 kept 1,513,191 of its resources against 1,569,394 (the stacks
+now stand every 2.457 um). Timing on its wires read -236.5 ps of setup and
+-98.5 ps of hold (run 11: -130.5 and -54.2). After repair, the incremental
+route and the second repair it stood at -76.5 ps and +12.0 ps, outside the
+gate (-30/-10 ps), and the stage stopped. The worst paths are run 11's:
+``u_sched.sub_credit[23]`` into the enable of the head's data clock gate,
+which the tree clocks at 208 ps against 590 ps at the launching register, and
+into the skid's copy slots (-63.5 ps and less).
+
+Two probes on the stopped database, in scratch folders:
+
+- With placement estimates in place of the global-route wires the same
+  database reads -16.4 ps. The miss comes from the routed lengths of a few
+  long nets, not from the logic.
+- Three buffers ahead of the data gate's clock pin (a useful-skew trial) moved
+  the worst path to the gated registers' own outputs (``u_head.upd_bytes``,
+  -82.5 ps) and broke hold (-21.2 ps). Delaying that gate alone does not help.
+
+The drop of run 12's grid with its placed cells, estimated with sign-off's
+script and run 11's instance powers (257 mW), is 1.30% on VDD (in the east margin beside
+bank 1) and 1.00% on VSS (in the column channel), against 2.2%; with the bank's own
+0.65% the sum would be about 2.0% against 3%. This is an estimate on a
+global-route database, not a sign-off figure.
+
+The top is therefore not rebuilt on the new grid: ``make`` builds run 12,
+which stops at its route gate, and the top's last sign-off (run 11, on the old
+grid and pins) no longer matches the committed files.

@@ -815,4 +815,13 @@ The project's checks on run 11 with the index's run 12:
 Run 11's spine, like run 7's, is over the plan's budget by under one point,
 and run 10, with the blockage that met it, did not meet timing at its route
 gate. Both are listed: the spine as open in the README, and the blockage as
-the route gate's cost in runs 9 and 10. Run 11 is the top that ``make`` builds.
+the route gate's cost in runs 9 and 10. Run 11 was the top that ``make`` built
+until the grid changed.
+
+Run 12: the drop-point grid (stopped at the route gate)
+--------------------------------------------------------
+
+Run 12 is run 11's flow on the grid that drops onto the partitions' new supply
+pins, for the IR drop. It placed and built its tree exactly as run 11, and
+stopped at its route gate at -76.5 ps of setup on the same head clock-gate
+enable. It is recorded in ``ir_drop.rst``; ``make`` now builds it.

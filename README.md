@@ -25,23 +25,32 @@ runs 3 and 4). The outline that the utilization targets give is
 319.680 x 209.520 um (66,979 um²), derived in `doc/plan.rst`, section "Outline at RTL
 freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
 
-- `ctr_bank` is routed, streamed to GDS and **signed off**: `signoff run
-  signoff/ctr_bank.toml` ended SIGNOFF PASS on the layout that `make` builds,
-  ECO stage included (`runs/bank_backend.rst`).
+- The partitions' supply pins now lie at the top's drop points, and the top's M8 straps
+  drop onto them every 4.914 um (`runs/ir_drop.rst`), for the static IR drop.
+- `ctr_bank` is routed, streamed to GDS and **signed off** with those pins: `signoff run
+  signoff/ctr_bank.toml` ended SIGNOFF PASS with 27 checks (`b783d89`, kept by
+  `e4080f7`): setup +49.0 ps, hold +2.0 ps, IR drop 0.65% (VDD) and 0.53% (VSS) fed at
+  the new pins.
 - `ctr_index-a` is routed, streamed to GDS and **signed off**: `signoff run
-  signoff/ctr_index.toml` ended SIGNOFF PASS with 27 checks on run 12
-  (`runs/index_route.rst`): setup +2.8 ps, hold +4.8 ps, port-register skew 39.7 ps,
-  clock slew 38.7 ps at TT, IR drop 0.291%.
-- `ctr_pool-a` is routed with no router violations, streamed to GDS and has run through
-  `signoff run` (run 11, built on the bank and the index's run 12,
-  `runs/top_clock_tree.rst`): SIGNOFF OPEN with 28 checks passed and one open, the static
+  signoff/ctr_index.toml` ended SIGNOFF PASS with 27 checks on run 13, which is run 12's
+  layout with the new pins (`runs/ir_drop.rst`, `runs/index_route.rst`): setup +2.8 ps,
+  hold +4.8 ps, port-register skew 39.7 ps, clock slew 38.7 ps at TT, IR drop 0.21% and
+  0.30%.
+- `ctr_pool-a` on the new grid (run 12) stopped at its route gate at -76.5 ps of setup,
+  on the head's data clock-gate enable, as in earlier runs; it is not routed, and `make`
+  builds this run. Placement and the tree repeated run 11's figures; global routing on
+  the new grid gave longer wires. A scratch estimate of its drop, with its placed cells,
+  is 1.30% and 1.00% against 2.2%.
+- The top's last sign-off is run 11, on the earlier grid and partition pins
+  (`runs/top_clock_tree.rst`): SIGNOFF OPEN with 28 checks passed and one open, the static
   IR drop over the banks (7.18%). Timing (setup +0.8 ps, hold +11.4 ps), data and clock
-  slew, DRC in the checked windows, LVS, the router check and the partitions' levels pass.
-  Flat timing across the levels passes (setup +0.82 ps, hold +6.77 ps). The project's
-  floorplan check fails on the spine's cell area (60.8% against 60%).
-- `make signoff` ran as a whole on `bf71a8e` after every level was rebuilt from an empty
-  build folder (`runs/make_signoff.rst`): 12 steps passed; the top's IR drop is open, and
-  the summed IR drop and the spine's budget fail.
+  slew, DRC in the checked windows, LVS, the router check and the partitions' levels
+  passed. Flat timing across the levels passed (setup +0.82 ps, hold +6.77 ps), and the
+  project's floorplan check failed on the spine's cell area (60.8% against 60%). That
+  layout no longer matches the committed files.
+- `make signoff` ran as a whole on `bf71a8e` (`runs/make_signoff.rst`): 12 steps passed;
+  the top's IR drop was open, and the summed IR drop and the spine's budget failed. It
+  was not run on the new pins, since the top does not reach detailed routing.
 - `ctr_index-b` (revision B) is routed and streamed to GDS in its run 2
   (`runs/index_route.rst`), with 185 router violations at the tables' read-data pins and
   hold at -25.7 ps in its ECO stage; its sign-off command was not run. The revision B top
@@ -52,19 +61,19 @@ that gave it; the run table in `runs/README.rst` gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +48.2 ps, index +2.8 ps (run 12) and top +0.8 ps (run 11) at sign-off; flat +0.82 ps (run 11 with index run 12); top on the index's run 11, -44.4 ps after the tree (run 8, stopped) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| Hold at FF, 8 ps uncertainty | no negative slack | bank +7.5 ps, index +4.8 ps (run 12) and top +11.4 ps (run 11) at sign-off; flat +6.77 ps (run 11) | same, `scripts/flat_timing/run.sh` |
+| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +49.0 ps (`b783d89`), index +2.8 ps (run 13) at sign-off; top +0.8 ps at sign-off and flat +0.82 ps on the earlier pins (run 11); top on the new grid -76.5 ps after global-route repair (run 12, stopped) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Hold at FF, 8 ps uncertainty | no negative slack | bank +2.0 ps (`b783d89`), index +4.8 ps (run 13) at sign-off; top +11.4 ps and flat +6.77 ps on the earlier pins (run 11) | same, `scripts/flat_timing/run.sh` |
 | Sustained rate | at least 99% of the peak | 100% (16,000 updates per 1,000 cycles, peak 16 per cycle) | bench `test=workload`, `runs/bench_first_pass.rst` |
 | Latency, accepted to counter written | at most 11 cycles without contention | 10 from an empty queue and after a repaid conflict; 11 for the group that waited on a read-and-clear | `scripts/latency/run.sh` |
-| Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% and index 43.3% (run 12) at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
+| Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% and index 43.3% (run 12; run 13 is its layout) at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
 | Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine segment between bank 0 and the index holds 60.8% of cell area (top run 11, open) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
 | Outline | about twice as wide as tall | 317.952 x 209.520 um built, 319.680 x 209.520 um derived (1.53 to 1, see the plan) | `doc/plan.rst`, Outline at RTL freeze |
 | SLVT share | at most 35% of cells | bank 20%, index 17%, top 18% at synthesis | `runs/first_synthesis.rst` |
-| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | bank 0.757%, index 0.291% (run 12) at sign-off; top 7.18% on VDD and 6.77% on VSS (runs 5 to 7 and 11, open); added at the banks up to 7.94% (run 11) | `runs/bank_backend.rst`, `runs/index_route.rst`, `scripts/ir_sum/run.sh` |
-| Clock slew | 60 ps at TT | bank 50.4 ps, index 38.7 ps (run 12); top passes (run 11); index port-register skew 39.7 ps against 50 ps (run 12) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| DRC and LVS | clean | bank clean; index clean in the checked windows with no router violations (run 12); top clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations (run 11) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | fed at the top's drop points: bank 0.65% (`b783d89`), index 0.30% (run 13) at sign-off; top 7.18% on VDD and 6.77% on VSS on the earlier pins (run 11, open), 1.30% and 1.00% estimated on the new grid (run 12, not signed off); added at the banks up to 7.94% (run 11) | `runs/ir_drop.rst`, `runs/bank_backend.rst`, `scripts/ir_sum/run.sh` |
+| Clock slew | 60 ps at TT | bank 49.5 ps (`b783d89`), index 38.7 ps (run 13); top passed (run 11); index port-register skew 39.7 ps against 50 ps (run 13) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| DRC and LVS | clean | bank clean (`b783d89`); index clean in the checked windows with no router violations (run 13); top clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations (run 11) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 | Bench coverage and mutants (top) | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.6% branches, 90% and 95% | `runs/bench_first_pass.rst` |
-| Cells | about 111,000 placed | bank 11,914 routed (x 4), index 27,964 routed (run 12), top 29,475 routed (run 11): 105,095 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Cells | about 111,000 placed | bank 11,930 routed (x 4, `b783d89`), index 27,964 routed (run 13), top 29,475 routed (run 11, on the earlier pins): 105,159 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 
 ## Building
 
