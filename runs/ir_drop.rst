@@ -131,6 +131,11 @@ Partition runs
   27 checks: setup +49.0 ps, hold +2.0 ps (the bank before: +48.2 and +7.5 ps),
   IR 0.65% (VDD) and 0.53% (VSS) fed at the new pins, against 0.757% and 0.55%
   fed over the whole straps.
+- The bank rebuilt with ``e4080f7`` in a second build folder, from its
+  floorplan: its grid, placement, tree, routed, ECO and final databases, its
+  LEF and its three timing views are byte-identical to those of ``b783d89``.
+  Its GDS has the same size and differs in 1,168 bytes, which were not traced
+  (GDS records carry dates).
 - Index run 13 (``58d67ec``, as kept by ``e4080f7``): run 12's layout with the
   new pins. ``signoff run`` ended SIGNOFF PASS with 27 checks, with run 12's
   figures: setup +2.8 ps, hold +4.8 ps. Its own drop, fed at the new pins, is
