@@ -549,6 +549,16 @@ of about 32 neighbouring registers (k-means on their locations), each placed
 beside its group. The copies share the gate's clock, enable and test enable,
 so the logic is that of the RTL.
 
+A group can still hold a register far from the rest: on the top's run 13 one
+register of the head's data gate sat alone in the column channel, 50 um from
+the nearest register of its group, and the tree's leaf buffer reached it over
+54 um of wire, 74.0 ps of clock slew at TT. After the tree is built, the
+registers of a leaf that reaches farther than 40 um are grouped, two
+registers joining a group where they lie within 20 um of each other, and
+where that gives more than one group each group gets a buffer amid its
+registers. The long wire then ends at a buffer's input, and every register's
+own wire is short.
+
 No SDC limits the slew on clock paths, so the clock slew is judged by the
 sign-off command alone (60 ps at TT).
 

@@ -163,6 +163,102 @@ proc split_clock_gates {} {
   }
 }
 
+# Far sinks of a leaf get buffers of their own
+# On run 13 the split left one register of the head's data gate, entry[47], alone in the
+# column channel at (220, 176) um, 50 um from the nearest register of its group. The tree
+# hung it on a leaf with seven registers near (187, 197) um, and the leaf repair's one buffer
+# at the centre of all eight then reached it over 54 um of wire: 44.1 ps of clock slew on
+# placement wires, 74.0 ps at TT on sign-off's parasitics, against 60 ps. A larger driver
+# read 69.9 to 72.7 ps, since the wire sets it.
+# Before the leaf repair, the registers of a leaf that reaches farther than leaf_reach are
+# grouped, two registers joining one group where they lie within leaf_link of each other.
+# Where that gives more than one group, each group gets a buffer amid its registers, so the
+# long wire ends at a buffer's input and every register's own wire is short. Sign-off judges
+# clock slew at the register pins. A leaf with one group keeps the leaf repair's buffer.
+set leaf_link 20.0
+
+proc split_far_leaves {port} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach entry [clock_tree_nets $port] {
+    set net [lindex $entry 0]
+    set pins [register_clock_pins $net]
+    if {![llength $pins] || [drives_clock_buffers $net]} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver == "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lappend sinks [list $iterm {*}[pin_center $iterm]]
+    }
+    set reach 0
+    foreach sink $sinks {
+      set reach [expr {max($reach, [distance [lrange $sink 1 2] [pin_center $driver]])}]
+    }
+    if {[microns $reach] <= $::leaf_reach} {
+      continue
+    }
+    # single-linkage groups
+    set link [ord::microns_to_dbu $::leaf_link]
+    set groups {}
+    set left $sinks
+    while {[llength $left]} {
+      set group [list [lindex $left 0]]
+      set left [lrange $left 1 end]
+      for {set i 0} {$i < [llength $group]} {incr i} {
+        set member [lindex $group $i]
+        set rest {}
+        foreach sink $left {
+          if {[distance [lrange $sink 1 2] [lrange $member 1 2]] <= $link} {
+            lappend group $sink
+          } else {
+            lappend rest $sink
+          }
+        }
+        set left $rest
+      }
+      lappend groups $group
+    }
+    if {[llength $groups] < 2} {
+      continue
+    }
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set master [expr {[llength $group] > 8 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_far_$added"]
+      set local [odb::dbNet_create $block "clknet_far_$added"]
+      $local setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $local
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $local
+      }
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts [format "far leaf: %s, %d of %d sinks to %s at (%.1f, %.1f), %.1f um from the leaf's driver" \
+        [$net getName] [llength $group] [llength $sinks] [$buffer getName] [microns $x] [microns $y] \
+        [microns [distance [list $x $y] [pin_center $driver]]]]
+      incr added
+    }
+  }
+  puts "far leaves: $added buffers added"
+}
+
 proc before_tree {} {
   set ::partition_pins {}
   foreach iterm [partition_clock_pins] {
@@ -218,6 +314,7 @@ proc new_clock_buffer {name input x y} {
 }
 
 proc after_tree {} {
+  split_far_leaves clk
   repair_clock_leaves clk
 
   set block [ord::get_db_block]
