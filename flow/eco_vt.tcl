@@ -331,6 +331,12 @@ set swaps_up [swap_passes max slow $setup_margin 1 setup]
 # the miss is a real one (below 0 ps, not merely inside the margin): its leaf clocks its
 # neighbours too. In top run 13 the setup passes left -9.0 ps from the head's unsent-lane
 # registers into the skid's copy slots, with every cell on the paths in the fastest flavour.
+# Where no cell on the capture clock moves, the endpoint's own cell moves one flavour faster
+# (a faster flop or gate needs less setup time), and then the cells on the launching
+# register's clock path, leaf first, which clocks it earlier; each under the same rule. In top run 14 the step
+# stopped at -3.1 ps, from u_sched.u_head.want[174] into a copy slot, with the capture
+# clock's last three buffers already in the slowest flavour and the others held by other
+# paths.
 proc delay_gate_clocks {} {
   set changed 0
   for {set round 0} {$round < 20} {incr round} {
@@ -339,7 +345,9 @@ proc delay_gate_clocks {} {
     if {[llength $paths] == 0} {
       break
     }
+    # Timing queries free the paths, so both ends are read first.
     set endpoint [get_property [lindex $paths 0] endpoint]
+    set start [get_property [lindex $paths 0] startpoint]
     set inst [sta::sta_to_db_inst [$endpoint instance]]
     set master [$inst getMaster]
     if {![regexp {^ICG} [$master getName]]
@@ -349,13 +357,28 @@ proc delay_gate_clocks {} {
     set moved 0
     set ::gate_endpoint $endpoint
     set ::gate_endpoint_slack [get_property $endpoint slack_max]
+    # moves to try, in order: {cell step}
+    set moves {}
     foreach cell [clock_path_cells [get_pins [get_full_name [$endpoint instance]]/CLK]] {
-      set master [try_swap $cell -1 {[wns max] >= $before_max
+      lappend moves [list $cell -1]
+    }
+    lappend moves [list $inst 1]
+    if {![get_property $start is_port]} {
+      set launch [get_pins -quiet [get_full_name [$start instance]]/CLK]
+      if {[llength $launch]} {
+        foreach cell [clock_path_cells $launch] {
+          lappend moves [list $cell 1]
+        }
+      }
+    }
+    foreach move $moves {
+      lassign $move cell step
+      set new [try_swap $cell $step {[wns max] >= $before_max
         && [get_property $::gate_endpoint slack_max] >= $::gate_endpoint_slack + 0.5
         && [wns min] >= min($before_min, 0.0)}]
-      if {$master ne "NULL"} {
+      if {$new ne "NULL"} {
         puts [format "  %s to %s for %s: setup WNS %.1f ps, hold WNS %.1f ps" [$cell getName] \
-          [$master getName] [$inst getName] [wns max] [wns min]]
+          [$new getName] [$inst getName] [wns max] [wns min]]
         set moved 1
         incr changed
         break
@@ -365,13 +388,12 @@ proc delay_gate_clocks {} {
       break
     }
   }
-  puts [format "clock gates and registers: %d clock-path cells one flavour slower, setup WNS %.1f ps" \
-    $changed [wns max]]
+  puts [format "clock gates and registers: %d cells moved, setup WNS %.1f ps" $changed [wns max]]
   return $changed
 }
 set swaps_gate [delay_gate_clocks]
 set swaps_down [swap_passes min fast $hold_margin -1 hold]
-puts [format "threshold swaps: %d for port skew, %d faster, %d slower on gate clocks, %d slower; SLVT share %.1f%%" \
+puts [format "threshold swaps: %d for port skew, %d faster, %d on gate and register clocks, %d slower; SLVT share %.1f%%" \
   $swaps_skew $swaps_up $swaps_gate $swaps_down [slvt_share]]
 report_stage_timing "after the ECO"
 
