@@ -110,7 +110,7 @@ pass on the RTL (see the run records, first bench pass).
        run fed at the top's drop points, and a script that adds the levels'
        drops.
      - ``scripts/ir_sum/run.sh`` (the summed drop at every partition
-       position; passes on top run 13, worst 1.87% on VDD at bank 1)
+       position; passes on top run 14, worst 1.87% on VDD at bank 1)
    * - m4. Revision B's shift is off the routing grid. 7.4 um is 154.17 M5
        pitches.
      - minor
@@ -125,7 +125,7 @@ pass on the RTL (see the run records, first bench pass).
        towards the die edge, and the port buffers are placed beside their
        pins by script.
      - Port buffers placed by ``flow/port_buffers.tcl``; electrical checks of
-       ``ctr_pool-a`` (pass in top run 13's sign-off run)
+       ``ctr_pool-a`` (pass in top run 14's sign-off run)
    * - S1. A skid backlog is permanent. After one conflict under full-rate
        traffic the queue never drains, and every later descriptor is written
        13 cycles after it transferred, past the limit of 11.

@@ -530,6 +530,36 @@ this folder, each named after its subject.
      - 0
      - 4,646
      - ``top_clock_tree.rst``
+   * - ``ctr_pool-a``, run 14b (run 14 with the spine at 85%)
+     - ``f2ca9ed`` and a placement change, not committed
+     - global-route repair (stopped at the gate)
+     - -65.3 (-202.6 before repair)
+     -
+     - +12.0 (-68.1 before repair)
+     - 0
+     -
+     -
+     - ``top_clock_tree.rst``
+   * - ``ctr_pool-a``, run 14 (far registers on buffers of their own)
+     - ``f2ca9ed``
+     - global-route repair
+     - -22.9 (-169.6 before repair)
+     - -91.8
+     - +12.0 (-88.6 before repair)
+     - 0
+     -
+     -
+     - ``top_clock_tree.rst``
+   * - ``ctr_pool-a``, run 14
+     - ``f2ca9ed``, ECO step ``9b8ad54``
+     - detailed route, ECO, sign-off
+     - +0.32
+     - 0
+     - +10.38
+     - 0
+     - 0
+     - 4,672
+     - ``top_clock_tree.rst``
    * - ``ctr_index-b``, run 2 (revision A's run 12 flow)
      - ``8aed4d1``, ECO stage ``7f85544``
      - detailed route, ECO

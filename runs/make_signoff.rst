@@ -95,3 +95,44 @@ summed IR drop with their bad inputs (pass), the floorplan check on the three
 final databases (the top fails the spine's budget at 62.6%), scan shift on
 the three final netlists, latency and xprop (pass). Figures are in
 ``top_clock_tree.rst``.
+
+``make signoff`` on the top's run 14
+------------------------------------
+
+``SIGNOFF_ARGS="-j 7 --record" make THREADS=8 signoff`` ran as a whole on
+``9b8ad54``, in the build folder in which the top's run 14 had just been
+built (``make THREADS=8 ctr_pool-a-finish``). Every level's stamps matched the
+commit, so its build step rebuilt nothing, and ``scripts/signoff.sh a`` ran
+every step in 66 minutes, alone on the machine. It ended with 14 steps
+passed, none open and 1 failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff_bank``
+     - SIGNOFF PASS (5 min)
+   * - ``signoff_index``
+     - SIGNOFF PASS (9 min)
+   * - ``signoff_top``
+     - SIGNOFF PASS, 29 checks (34 min, 33 of them in DRC)
+   * - ``flat_timing``
+     - pass, 25 of 25 items: setup +0.32 ps at SS, hold +4.01 ps at FF
+   * - ``ir_sum``
+     - pass, 15 of 15 items: worst 1.87% on VDD at bank 1 against 3%
+   * - ``floorplan_top``
+     - fails ``channels/budget``: the spine segment between bank 0 and the
+       index holds 62.7% against 60%
+   * - ``flat_timing``, ``ir_sum`` with bad inputs
+     - pass (each bad input is rejected)
+   * - ``floorplan_bank``, ``floorplan_index``
+     - pass
+   * - Scan shift on the three final netlists
+     - pass (the top: 13 chains, 15,248 flops, 9 min)
+   * - ``latency``, ``xprop``
+     - pass
+
+The sign-off command passes on every level of revision A. The one failure is
+the project's own budget for the spine (``top_clock_tree.rst``, runs 14 and
+14b).

@@ -9,7 +9,7 @@ sub-banks in four bank partitions, where a read-add-write pipeline adds them to
 profiles over APB4. The block is implemented in ASAP7 at 1.0 GHz in three levels:
 the top `ctr_pool`, one `ctr_index` partition and four copies of `ctr_bank`.
 
-![Routed top, revision A (run 13): the index on the west, four banks, the top's logic in the channels and the edge strips](runs/ctr_pool-a_final.png)
+![Routed top, revision A (run 14): the index on the west, four banks, the top's logic in the channels and the edge strips](runs/ctr_pool-a_final.png)
 
 The specification is in `doc/plan.rst` (design, pipeline, credit loops, resets,
 floorplan and sizes), `doc/interface.rst` (ports and registers) and
@@ -17,7 +17,7 @@ floorplan and sizes), `doc/interface.rst` (ports and registers) and
 
 ## Status
 
-**RTL frozen; not signed off.** The RTL is frozen at commit `e10dcce` (the index's input
+**RTL frozen; revision A signed off at every level.** The RTL is frozen at commit `e10dcce` (the index's input
 registers on the free clock were its last change). Later RTL changes need a reason from
 a report, a review or a failing test. The head was changed after the freeze (`b8b5f28`, `b6ee801`) for the top's setup miss at
 sign-off and changed back, since neither version placed better (`runs/top_clock_tree.rst`,
@@ -36,44 +36,45 @@ freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
   layout with the new pins (`runs/ir_drop.rst`, `runs/index_route.rst`): setup +2.8 ps,
   hold +4.8 ps, port-register skew 39.7 ps, clock slew 38.7 ps at TT, IR drop 0.21% and
   0.30%.
-- `ctr_pool-a` run 13 is routed with no router violations, streamed to GDS and through
-  `signoff run signoff/ctr_pool.toml` on the new grid (`runs/top_clock_tree.rst`):
-  **SIGNOFF OPEN**, 28 checks passed and one open: the clock slew at one of 5,197 clock pins, 74.0 ps
-  against 60 ps at TT, on a register that the clock-gate split left 54 um from its leaf
-  buffer. Setup +0.18 ps, hold +3.66 ps, static IR drop 1.30% (VDD) and 0.95% (VSS)
-  against 2.2%, DRC in the checked windows, LVS, the router check, data slew and the
-  partitions' levels pass. Its views obstruct M5 only in a ring, the top obstructing the
-  strap pieces itself, and its tree stage splits each clock gate into copies beside its
-  registers.
-- The project's checks on run 13: flat timing passes (setup +0.18 ps, hold +3.66 ps), the
-  summed IR drop passes at every partition (worst 1.87% on VDD at bank 1 against 3%),
-  scan shift passes on all three levels (15,248 flops in the top's 13 chains), latency
-  and xprop pass, and the floorplan check fails only on the spine's budget (62.6% against
-  60%; the gate copies and their trees added 13.5 um² of clock cells there). They were
-  run one at a time, with the three levels' sign-off runs, and not as one `make signoff`.
+- `ctr_pool-a` run 14 is routed with no router violations, streamed to GDS and **signed
+  off**: `signoff run signoff/ctr_pool.toml` ended SIGNOFF PASS with 29 checks
+  (`runs/top_clock_tree.rst`, run 14). Setup +0.32 ps, hold +10.38 ps, clock slew 38.0 ps
+  at TT (run 13: 74.0 ps at one register that the clock-gate split had left 54 um from its
+  leaf buffer), static IR drop 1.30% (VDD) and 0.98% (VSS) against 2.2%. Its tree stage
+  splits each clock gate into copies beside its registers and gives far registers of a
+  leaf buffers of their own; its threshold ECO closes the last setup miss on clock paths
+  and flop flavours.
+- `make signoff` ran as a whole on run 14 (`runs/make_signoff.rst`): the three levels'
+  sign-off runs pass, and of the project's checks only the floorplan check of the top
+  fails, on the spine's budget (62.7% against 60%; the gate copies and their trees add
+  clock cells there). Flat timing passes (+0.32 ps, hold +4.01 ps), the summed IR drop
+  passes at every partition (worst 1.87% on VDD at bank 1 against 3%), scan shift passes
+  on all three levels (15,248 flops in the top's 13 chains), and latency and xprop pass.
+  The command ended with 14 steps passed and 1 failed, in 66 minutes.
 - `ctr_index-b` (revision B) is routed and streamed to GDS in its run 2
   (`runs/index_route.rst`), with 185 router violations at the tables' read-data pins and
   hold at -25.7 ps in its ECO stage; its sign-off command was not run. The revision B top
   is not built.
 
-Every open item is in `signoff/pending` with its figure. Each figure below names the run
+The sign-off command has no open item on revision A, so `signoff/pending` is empty. The
+project's open items are in the status above. Each figure below names the run
 that gave it; the run table in `runs/README.rst` gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +49.0 ps (`b783d89`), index +2.8 ps (run 13), top +0.18 ps (run 13) at sign-off; flat +0.18 ps (top run 13) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| Hold at FF, 8 ps uncertainty | no negative slack | bank +2.0 ps (`b783d89`), index +4.8 ps (run 13), top +3.66 ps (run 13) at sign-off; flat +3.66 ps, inside the banks +4.2 ps (top run 13) | same, `scripts/flat_timing/run.sh` |
+| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +49.0 ps (`b783d89`), index +2.8 ps (run 13), top +0.32 ps (run 14) at sign-off; flat +0.32 ps (top run 14) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Hold at FF, 8 ps uncertainty | no negative slack | bank +2.0 ps (`b783d89`), index +4.8 ps (run 13), top +10.38 ps (run 14) at sign-off; flat +4.01 ps, inside the banks +4.0 to +4.3 ps (top run 14) | same, `scripts/flat_timing/run.sh` |
 | Sustained rate | at least 99% of the peak | 100% (16,000 updates per 1,000 cycles, peak 16 per cycle) | bench `test=workload`, `runs/bench_first_pass.rst` |
 | Latency, accepted to counter written | at most 11 cycles without contention | 10 from an empty queue and after a repaid conflict; 11 for the group that waited on a read-and-clear | `scripts/latency/run.sh` |
 | Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% and index 43.3% (run 12; run 13 is its layout) at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
-| Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine segment between bank 0 and the index holds 62.6% of cell area (top run 13, open) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
+| Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine segment between bank 0 and the index holds 62.7% of cell area (top run 14, open) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
 | Outline | about twice as wide as tall | 317.952 x 209.520 um built, 319.680 x 209.520 um derived (1.53 to 1, see the plan) | `doc/plan.rst`, Outline at RTL freeze |
 | SLVT share | at most 35% of cells | bank 20%, index 17%, top 18% at synthesis | `runs/first_synthesis.rst` |
-| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | fed at the top's drop points: bank 0.65% (`b783d89`), index 0.30% (run 13), top 1.30% on VDD and 0.95% on VSS (run 13) at sign-off; added at the partitions up to 1.87% (top run 13) | `runs/ir_drop.rst`, `runs/bank_backend.rst`, `scripts/ir_sum/run.sh` |
-| Clock slew | 60 ps at TT | bank 49.5 ps (`b783d89`), index 38.7 ps (run 13); top 74.0 ps at one of 5,197 pins (run 13, open); index port-register skew 39.7 ps against 50 ps (run 13) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| DRC and LVS | clean | bank clean (`b783d89`); index clean in the checked windows with no router violations (run 13); top clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations (run 13) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | fed at the top's drop points: bank 0.65% (`b783d89`), index 0.30% (run 13), top 1.30% on VDD and 0.98% on VSS (run 14) at sign-off; added at the partitions up to 1.87% (top run 14) | `runs/ir_drop.rst`, `runs/bank_backend.rst`, `scripts/ir_sum/run.sh` |
+| Clock slew | 60 ps at TT | bank 49.5 ps (`b783d89`), index 38.7 ps (run 13); top 38.0 ps (run 14; run 13 read 74.0 ps at one of 5,197 pins); index port-register skew 39.7 ps against 50 ps (run 13) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| DRC and LVS | clean | bank clean (`b783d89`); index clean in the checked windows with no router violations (run 13); top clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations (run 14) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 | Bench coverage and mutants (top) | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.6% branches, 90% and 95% | `runs/bench_first_pass.rst` |
-| Cells | about 111,000 placed | bank 11,930 routed (x 4, `b783d89`), index 27,964 routed (run 13), top 29,810 routed (run 13): 105,494 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Cells | about 111,000 placed | bank 11,930 routed (x 4, `b783d89`), index 27,964 routed (run 13), top 30,301 routed (run 14): 105,985 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 
 ## Building
 
