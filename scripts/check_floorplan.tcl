@@ -4,6 +4,7 @@
 # STAGE=final also holds utilization to its target; at placement it may only lie below it,
 # since the clock tree and hold repair are still to come. CASE names a Tcl file that is
 # sourced after the database is read, to show that the check fails on a bad input.
+# PIN_MAP replaces the top's pin table (flow/ctr_pool/pin_map.csv), to test the check.
 
 set level $::env(LEVEL)
 set rev [expr {[info exists ::env(REV)] ? $::env(REV) : ""}]
@@ -39,6 +40,10 @@ set channel_budget 60.0
 set site_x 0.054
 set row_y 0.270
 set track_x 0.576
+set aspect_min 1.9
+set aspect_max 2.1
+set die_area_max 67000.0
+set slvt_max 35.0
 
 # Utilization: cells with taps, buffers and clock tree, plus macros, over the core, without fill or decap
 set core [$block getCoreArea]
@@ -71,6 +76,83 @@ if {$target > 0} {
   verdict $ok utilization [format "%.1f%% (%s)" $utilization $rule]
 } else {
   puts [format "INFO  utilization: %.1f%% (the top has no target of its own)" $utilization]
+}
+
+# Outline of the top
+if {$level eq "ctr_pool"} {
+  set die_width [um [[$block getDieArea] dx]]
+  set die_height [um [[$block getDieArea] dy]]
+  set aspect [expr {$die_width / $die_height}]
+  set die_area [expr {$die_width * $die_height}]
+  puts [format "INFO  outline: %.3f x %.3f um, %.3f to 1, %.0f um2" $die_width $die_height $aspect $die_area]
+  verdict [expr {$die_area <= $die_area_max}] outline/area [format "%.0f um2, at most %.0f" $die_area $die_area_max]
+  # Revision B is narrower by design and is held to the area only.
+  if {$rev eq "b"} {
+    puts [format "INFO  outline/aspect: %.3f to 1, not held to %.1f to %.1f in revision B" $aspect $aspect_min $aspect_max]
+  } else {
+    verdict [expr {$aspect >= $aspect_min && $aspect <= $aspect_max}] outline/aspect \
+      [format "%.3f to 1, within %.1f to %.1f" $aspect $aspect_min $aspect_max]
+  }
+}
+
+# SLVT share of the cells with a threshold flavour, counted as the threshold ECO counts them
+# Fill is left out, because the finish stage adds it after the ECO in all three flavours.
+proc flavour_count {block} {
+  set flavoured 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || ![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+      continue
+    }
+    incr flavoured
+    if {$flavour eq "SL"} {
+      incr slvt
+    }
+  }
+  return [list $flavoured $slvt]
+}
+
+proc slvt_verdict {item flavoured slvt} {
+  set share [expr {100.0 * $slvt / max($flavoured, 1)}]
+  verdict [expr {$flavoured > 0 && $share <= $::slvt_max}] $item \
+    [format "%.1f%% (%d of %d flavoured cells), at most %.0f%%" $share $slvt $flavoured $::slvt_max]
+}
+
+lassign [flavour_count $block] flavoured slvt
+slvt_verdict slvt/level $flavoured $slvt
+
+# SLVT share of the whole block, with each partition instance's final database
+# Each partition is read into a database of its own, because read_db refuses a second
+# design (ORD-0047).
+if {$level eq "ctr_pool"} {
+  set builds [file dirname [file dirname $::env(ODB)]]
+  set missing {}
+  foreach {partition partition_run} [list ctr_bank ctr_bank ctr_index ctr_index-$rev] {
+    set copies 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq $partition} {
+        incr copies
+      }
+    }
+    set path $builds/$partition_run/6_final.odb
+    if {![file exists $path]} {
+      lappend missing $path
+      continue
+    }
+    set partition_db [odb::dbDatabase_create]
+    odb::read_db $partition_db $path
+    lassign [flavour_count [[$partition_db getChip] getBlock]] partition_flavoured partition_slvt
+    odb::dbDatabase_destroy $partition_db
+    puts [format "INFO  slvt/%s: %d of %d flavoured cells per instance, %d at the top" $partition_run $partition_slvt $partition_flavoured $copies]
+    incr flavoured [expr {$copies * $partition_flavoured}]
+    incr slvt [expr {$copies * $partition_slvt}]
+  }
+  if {[llength $missing]} {
+    verdict 0 slvt/block "no final database at $missing"
+  } else {
+    slvt_verdict slvt/block $flavoured $slvt
+  }
 }
 
 # Pins: side, layer and span
@@ -180,6 +262,99 @@ switch $level {
       check_pins $name $name south M5 100.0
     }
     check_no_pins east
+  }
+}
+
+# Pin map: every top pin on the edge, layer, place and rank that the committed table gives
+if {$level eq "ctr_pool"} {
+  set pin_map [expr {[info exists ::env(PIN_MAP)] ? $::env(PIN_MAP) : "flow/ctr_pool/pin_map.csv"}]
+  if {![file exists $pin_map]} {
+    verdict 0 pin_map/file "$pin_map is missing"
+  } else {
+    set file [open $pin_map]
+    set lines [split [read -nonewline $file] \n]
+    close $file
+
+    # Table
+    set table [dict create]
+    set unread {}
+    set header ""
+    if {![string match "#*" [lindex $lines 0]]} {
+      lappend unread "line 1: no comment naming the generator"
+    }
+    set number 0
+    foreach line $lines {
+      incr number
+      set line [string trim $line]
+      if {$line eq "" || [string match "#*" $line]} {
+        continue
+      }
+      if {$header eq ""} {
+        set header $line
+        if {$header ne "edge,order,name,layer,x,y"} {
+          lappend unread "line $number: header $line"
+        }
+        continue
+      }
+      set fields [split $line ,]
+      lassign $fields edge order name layer x y
+      if {[llength $fields] != 6 || $edge ni {west north south} || ![string is integer -strict $order] || $order < 1
+          || $layer ni {M4 M5} || ![string is double -strict $x] || ![string is double -strict $y] || [dict exists $table $name]} {
+        lappend unread "line $number: $line"
+        continue
+      }
+      dict set table $name [list $edge $order $layer $x $y]
+    }
+    if {$header eq ""} {
+      lappend unread "no header line"
+    }
+    verdict [expr {[llength $unread] == 0}] pin_map/file \
+      "[dict size $table] rows in $pin_map[expr {[llength $unread] ? ", not read: [lrange $unread 0 4]" : ""}]"
+
+    # Pins against the table
+    # A pin's rank counts from the south end of the west edge and from the west end of the
+    # north and south edges.
+    set along [dict create west {} north {} south {}]
+    set placed [dict create]
+    foreach bterm [pin_group *] {
+      lassign [pin_place $bterm] side
+      set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      dict set placed [$bterm getName] [list $side [[$box getTechLayer] getName] $x $y]
+      dict lappend along $side [list [$bterm getName] [expr {$side eq "west" ? $y : $x}]]
+    }
+    set rank [dict create]
+    dict for {side pins} $along {
+      set position 0
+      foreach pin [lsort -real -index 1 $pins] {
+        dict set rank [lindex $pin 0] [incr position]
+      }
+    }
+    set mismatches [dict create west {} north {} south {}]
+    dict for {name place} $placed {
+      lassign $place side layer x y
+      if {![dict exists $table $name]} {
+        dict lappend mismatches $side "$name not in the table"
+        continue
+      }
+      lassign [dict get $table $name] table_edge table_order table_layer table_x table_y
+      if {$side ne $table_edge || $layer ne $table_layer || abs($x - $table_x) > 0.001 + 1e-9 || abs($y - $table_y) > 0.001 + 1e-9} {
+        dict lappend mismatches $side [format "%s at %s %s (%.3f, %.3f), table %s %s (%.3f, %.3f)" \
+          $name $side $layer $x $y $table_edge $table_layer $table_x $table_y]
+      } elseif {[dict get $rank $name] != $table_order} {
+        dict lappend mismatches $side "$name ranks [dict get $rank $name] on the $side edge, table $table_order"
+      }
+    }
+    dict for {name row} $table {
+      if {![dict exists $placed $name]} {
+        dict lappend mismatches [lindex $row 0] "$name in the table has no pin"
+      }
+    }
+    dict for {side found} $mismatches {
+      verdict [expr {[llength $found] == 0}] pin_map/$side \
+        "[llength [dict get $along $side]] pins[expr {[llength $found] ? ", [llength $found] mismatched: [lrange $found 0 3]" : " as in the table"}]"
+    }
   }
 }
 

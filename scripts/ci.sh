@@ -71,6 +71,7 @@ step latency_bad_input bash scripts/latency/run.sh --bad
 step scan_shift_bank bash scripts/scan_shift/run.sh ctr_bank
 step floorplan_bank floorplan_check ctr_bank "" build/ctr_bank/4_place.odb
 step_fails floorplan_bad_input "FAIL  pins/all" floorplan_check ctr_bank "" build/ctr_bank/4_place.odb tests/cases/floorplan_bad_pin.tcl
+step_fails floorplan_slvt_bad_input "FAIL  slvt/level" floorplan_check ctr_bank "" build/ctr_bank/4_place.odb tests/cases/floorplan_slvt_share.tcl
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
