@@ -84,8 +84,10 @@ endef
 
 define run_rules
 $(1)_ENV := LEVEL=$(2) REV=$(3) BUILD=build/$(1) MODE_SDC=constraints/$(2).func.sdc THREADS=$(THREADS)
-# Every level reads the top's outline: the partitions take their drop points from it.
-$(1)_INPUTS := $(SHARED_SCRIPTS) $(sort $(wildcard flow/$(2)/*) flow/ctr_pool/outline.tcl) constraints/$(2).func.sdc \
+# Every level reads the top's outline: the partitions take their drop points from it. The
+# index also places its west pins from the top's pin map.
+$(1)_INPUTS := $(SHARED_SCRIPTS) $(sort $(wildcard flow/$(2)/*) flow/ctr_pool/outline.tcl \
+  $(if $(filter ctr_index,$(2)),flow/ctr_pool/pin_map.csv)) constraints/$(2).func.sdc \
   $(if $(filter ctr_index ctr_pool,$(2)),$(LEAF_SCRIPTS)) \
   $(if $(filter ctr_pool,$(2)),$(call views,ctr_bank,ctr_bank) $(call views,ctr_index-$(3),ctr_index))
 

@@ -998,12 +998,36 @@ Pins and layers
 
 Every pin is a wire of its layer's width running 0.3 um in from the edge, in
 its layer's direction, so it lies wholly inside the die. The north and south
-pins keep clear of the top's M5 straps. The pipeline pin order is kept in one
-pin script that the index and the top both use, so each of the top's west pins
-lines up with its index pin across the 1.728-um margin. Keeping the north and
-south pins within x 10 to 90 lets revision B keep them where they are.
-Partitions route on M1 to M5. The top routes signals on M1 to M7, and M8 and
-M9 carry power.
+pins keep clear of the top's M5 straps. Keeping the north and south pins
+within x 10 to 90 lets revision B keep them where they are. Partitions route
+on M1 to M5. The top routes signals on M1 to M7, and M8 and M9 carry power.
+
+The top's pin map (``flow/ctr_pool/pin_map.csv``) lists every pin of the top
+and is the pin map for integration. The top's floorplan places each pin from
+it, and the index places its pipeline pins at the map's west rows less the
+index's origin y, so each of the top's west pins lines up with its index pin
+across the 1.728-um margin. One map serves both revisions. It is generated
+from the top's outline, and generated again whenever the outline changes, by
+``tclsh scripts/pin_map.tcl flow/ctr_pool/pin_map.csv``. Lines starting with
+``#`` are comments, and after the header line ``edge,order,name,layer,x,y``
+each row gives one pin, sorted by edge (west, north, south) and then by order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``edge``
+     - ``west``, ``north`` or ``south``
+   * - ``order``
+     - Rank along the edge from 1, from the south end of the west edge and
+       from the west end of the north and south edges
+   * - ``name``
+     - Port name, one bit of a bus each (``pipe0_meta[63]``)
+   * - ``layer``
+     - ``M4`` or ``M5``
+   * - ``x``, ``y``
+     - Centre of the pin shape on the die, in um with three decimals
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~

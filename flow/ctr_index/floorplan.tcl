@@ -54,12 +54,19 @@ cut_rows_around $row_keepouts 1.0
 
 # Pins
 #
-# Pipeline pins on the west edge on M4, in the shared order. Each pipeline's lanes leave
-# on the east edge beside its stripe, and the credit and table ports in the middle of
-# that edge. Clock, reset and scan pins are on the north edge, on M5 clear of the straps.
+# Pipeline pins on the west edge on M4, at the top's west pins in the top's pin map.
+# Each pipeline's lanes leave on the east edge beside its stripe, and the credit and
+# table ports in the middle of that edge. Clock, reset and scan pins are on the north
+# edge, on M5 clear of the straps.
 source flow/pipe_pins.tcl
 source flow/partition_grid.tcl
-place_edge_pins west M4 [pipe_pin_spots $index_height 0.012]
+# The top's outline is read in an interpreter of its own, so that its names stay apart
+# from the index's.
+set outline [interp create]
+$outline eval [list set rev $::env(REV)]
+$outline eval {source flow/ctr_pool/outline.tcl}
+place_pin_map west [$outline eval {set margin_y}]
+interp delete $outline
 
 set stripe [expr {$index_height / 4.0}]
 set shared [concat lane_group credit_release\[0\] credit_release\[1\] credit_stall credit_open \

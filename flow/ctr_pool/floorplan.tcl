@@ -30,21 +30,21 @@ cut_rows_around $row_keepouts 0.5
 
 # Pins
 #
-# Pipeline pins on the west edge on M4, abutting the index's own pins. Clocks, resets
-# and scan on the north edge and APB on the south edge, on M5 within the west 100 um and
-# clear of the top's M5 straps. No pins on the east edge, which revision B gives away.
+# Every pin is placed from the top's pin map. Pipeline pins are on the west edge on M4,
+# abutting the index's own pins. Clocks, resets and scan are on the north edge and APB on
+# the south edge, on M5 within the west 100 um. No pins on the east edge, which revision B
+# gives away.
 source flow/pipe_pins.tcl
-source flow/partition_grid.tcl
-set west_spots {}
-foreach spot [pipe_pin_spots $index_height 0.012] {
-  lassign $spot name offset
-  lappend west_spots [list $name [expr {$margin_y + $offset}]]
+foreach edge {west north south} {
+  place_pin_map $edge
 }
-place_edge_pins west M4 $west_spots
 
-set blocked [strap_spans 100]
-set north [concat clk rst_n pclk presetn scan_en test_mode [bus_bits scan_in 13] [bus_bits scan_out 13]]
-place_edge_pins north M5 [spread_on_tracks $north 10.0 90.0 0.012 0.048 $blocked]
-set south [concat psel penable pwrite [bus_bits paddr 12] [bus_bits pwdata 32] [bus_bits pstrb 4] \
-  [bus_bits pprot 3] [bus_bits prdata 32] pready pslverr]
-place_edge_pins south M5 [spread_on_tracks $south 10.0 90.0 0.012 0.048 $blocked]
+set unplaced {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "ports missing from the pin map: [lrange $unplaced 0 9] ([llength $unplaced] in all)"
+}
