@@ -17,6 +17,12 @@ set_clock_latency -source 0 [all_clocks]
 
 set view $::env(BUILD)/$::env(LEVEL)
 if {$::env(VIEW) eq "lef"} {
+  # The index cuts its supply pins at the drop points in its final stage, so a placed
+  # view takes the same cut, which the top's grid stage checks.
+  if {$::env(LEVEL) eq "ctr_index" && [file tail $::env(ABSTRACT_DB)] ne "6_final.odb"} {
+    source flow/partition_grid.tcl
+    set_supply_pins_at_drop_points
+  }
   write_abstract_lef -bloat_occupied_layers $view.lef
 
   # M5 obstruction as a ring

@@ -24,13 +24,21 @@ proc strap_spans {length} {
 #
 # The south banks are mirrored (MX), so the pattern must look the same from both bank rows
 # in the bank's own frame: a strap centre c (mod the pitch) must satisfy
-# 2c = y_north + y_south + bank height (mod the pitch). From the top's outline that sum is
-# 207.360 um, 0.972 um above a multiple of 4.914, so c is 0.486 um (mod 2.457). The
-# index (at the same y as the south banks, modulo the pitch) then gets the same pattern.
-# drop_bands checks this for every placement that it is given.
+# 2c = y_north + y_south + bank height (mod the pitch), so c = sum / 2 (mod 2.457), with
+# VDD there and VSS half a pitch on. From the top's outline that sum is 207.360 um, and VDD
+# lies at 0.486 um and VSS at 2.943 um (mod 4.914). The index (at the same y as the south
+# banks) then gets the same pattern. drop_bands checks this for every placement that it is
+# given.
 set drop_width 1.000
 set drop_pitch 4.914
-set drop_centre [dict create VDD 0.486 VSS 2.943]
+set outline [interp create]
+$outline eval [list set rev a]
+$outline eval {source flow/ctr_pool/outline.tcl}
+set drop_sum [$outline eval {expr {$bank_north_y + $bank_south_y + $bank_height}}]
+interp delete $outline
+set vdd_centre [format %.3f [expr {fmod($drop_sum / 2.0, $drop_pitch / 2.0)}]]
+set drop_centre [dict create VDD $vdd_centre VSS [format %.3f [expr {$vdd_centre + $drop_pitch / 2.0}]]]
+puts "drop points: VDD at $vdd_centre um and VSS half a pitch on, modulo $drop_pitch um"
 
 # Pieces of a partition's height, in its own frame and in microns, under the top's M8
 # straps of a net, for each placement {y orientation} of the partition in the top. Every
