@@ -163,7 +163,8 @@ REV ?= a
 SIGNOFF_RUNS = ctr_bank ctr_index-$(REV) ctr_pool-$(REV)
 
 .PHONY: signoff
-signoff: $(foreach run,$(SIGNOFF_RUNS),$(run)-finish) ctr_bank-views ctr_index-$(REV)-views
+# Revision B's top is compared with revision A's final layout.
+signoff: $(foreach run,$(SIGNOFF_RUNS),$(run)-finish) ctr_bank-views ctr_index-$(REV)-views $(if $(filter b,$(REV)),ctr_pool-a-finish)
 	bash scripts/signoff.sh $(REV)
 
 # Checks of every landing (the README's test command)

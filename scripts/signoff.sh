@@ -58,7 +58,10 @@ floorplan_check() {
 # The sign-off command, a level at a time, partitions first
 signoff_step signoff_bank signoff/ctr_bank.toml
 signoff_step signoff_index signoff/ctr_index.toml -D rev=$rev
-signoff_step signoff_top signoff/ctr_pool.toml -D rev=$rev
+# Revision B's top is held to revision A's pins by a configuration of its own
+top_config=signoff/ctr_pool.toml
+[ "$rev" = b ] && top_config=signoff/b/ctr_pool.toml
+signoff_step signoff_top $top_config -D rev=$rev
 
 # Project checks on the final layouts
 # A check's --bad mode passes when its bad input is rejected
