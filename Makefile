@@ -180,3 +180,5 @@ check-xprop:
 	bash scripts/xprop/run.sh
 check-scan-%:
 	bash scripts/scan_shift/run.sh $*
+
+include scripts/handoff/handoff.mk
