@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it,
 and reviewed again after its first fixes. Each row below is a case that failed
 against the plan as it then stood, with the fix that the plan now carries and
 the run that covers it. Rows R1 to R8 and m1 to m5 come from the first review,
-and S1 to S3 from the second. Bench runs are named by their plusargs and
+S1 to S3 from the second, and O1 to O5 from the review of the outline at RTL
+freeze. Bench runs are named by their plusargs and
 pass on the RTL (see the run records, first bench pass).
 
 .. list-table::
@@ -150,3 +151,47 @@ pass on the RTL (see the run records, first bench pass).
        least 2% of the width.
      - ``scripts/check_floorplan.tcl`` (origins on the site grid; revision B
        not placed yet)
+   * - O1. The top loses room on a 1.9-to-1 outline. Beside a 79.92-um bank a
+       spine segment is 829 um², so run 14's 569 and 540 um² of spine cells
+       read 69% and 65% against 60%, and the top keeps about 10,700 of its
+       13,914 um² outside the partitions.
+     - serious
+     - The head register and its sequencer go to the west end of the row
+       channel and the outline is adopted only after the top's placement and
+       routing estimate show every segment within budget and setup within
+       50 ps. Three placements of that kind missed (best -151.4 ps after
+       legalization and 34,975 overflow), so the outline was not adopted and
+       the aspect stays a listed miss.
+     - Outline trials record, top; ``scripts/check_floorplan.tcl``
+       (``outline/aspect`` fails at 1.518 to 1 on top run 14)
+   * - O2. The index loses a fifth of its east-west routing height at
+       170.64 um, and every east-west wire must cross between the table rows.
+     - serious
+     - Proven first at both revisions' widths. The fetch return selected per
+       table column before it crosses (an RTL change, with the congestion
+       report as its reason) and outer channels of 14 um took the routing
+       estimate from 886 overflow to none. Both stay out of the design while
+       the outline is not adopted.
+     - Outline trials record, index (revision A 0 overflow and +7.4 ps,
+       revision B 0 and +1.5 ps at placement)
+   * - O3. The bank's pin band falls from 19.7 to about 10 um, and it is the
+       only east-west path between slices.
+     - minor
+     - The bank's routing estimate is read before its database is frozen. At
+       95.040 x 79.920 um it had no overflow, so the read-and-clear data
+       needed no change. Its route stage then stopped converging after hold
+       repair, when legalization emptied the middle of one slice.
+     - Outline trials record, bank
+   * - O4. The plan's sizing arithmetic was loose (54.35% for a 96.768 x
+       77.760 bank).
+     - minor
+     - The trial outline was derived from the first pass's final cell areas
+       (bank 53.9%, index 42.3%).
+     - Outline trials record; the floorplan check's utilization figures
+   * - O5. Wires to the far banks grow, and scan from the north pins to banks 1
+       and 3 reaches about 290 um.
+     - minor
+     - The scan pins of the east banks' chains at the east end of the north
+       window, and the paths to the east banks read in the top's trial. Not
+       reached, since no trial placement passed its own loop.
+     - Outline trials record, top (not read)

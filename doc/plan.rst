@@ -1072,6 +1072,104 @@ channels and strips of 2.160 and 4.320 um, but its trees could not be
 legalized there, so the strips stay. Revision A is built on the 120.960-um
 index of the earlier sizing, where the index comes to 42.8% after its tree.
 
+Outline at 1.9 to 1, tried
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification asks for a die 1.9 to 2.1 times as wide as tall and at most
+67,000 um², and the outline above is 1.52 to 1. Since the banks' height is set
+by their memories only as a minimum, the banks can be wider and lower at the
+same area, and the index, which spans both bank rows, gets lower and wider with
+them. We derived that outline from the first pass's final cell areas (bank,
+index revision A and top run 14), sizing the bank first because its height also
+sets the index's. Only bank heights of 77.760 and 79.920 um keep the die within
+1.9 to 2.1 once both partitions are sized this way, and we took 79.920 um,
+which leaves the index the most height for its east-west channels and the bank
+the wider pin band.
+
+.. list-table:: Bank
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Step
+     - Result
+   * - Height, 37 steps of 2.160 um
+     - 79.920 um (296 rows), pin band 12.72 um
+   * - Core height, one row off at the south and north
+     - 79.380 um
+   * - Cells, taps and memories: 1,749.0 + 66.7 + 2,247.2
+     - 4,062.9 um²
+   * - Core needed at 54%: 4,062.9 / 0.54
+     - 7,524 um²
+   * - Width needed: 7,524 / 79.380
+     - 94.78 um
+   * - Width, rounded up to a whole step: 55 x 1.728
+     - 95.040 um (1,760 sites), 53.9%
+   * - Slices: 95.040 / 4
+     - 23.760 um (440 sites)
+
+The index spans both bank rows and the row channel. Its width is rounded down
+to 78 steps, because 79 steps (136.512 um) would give 41.8% and a wider die.
+
+.. list-table:: Index
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Step
+     - Result
+   * - Height: 2 x 79.920 + 10.800
+     - 170.640 um (79 steps)
+   * - Core height
+     - 170.100 um
+   * - Cells, taps and tables: 3,391.2 + 89.6 + 6,224.4
+     - 9,705.2 um²
+   * - Core needed at 42%: 9,705.2 / 0.42
+     - 23,108 um²
+   * - Width needed: 23,108 / 170.100
+     - 135.85 um
+   * - Width: 78 x 1.728
+     - 134.784 um, 42.3%
+
+The top adds its margins and channels to the width, and the height left over
+by the aspect limit goes to the strips.
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Step
+     - Result
+   * - Margins, west and east, one step each
+     - 1.728 um
+   * - Spine and column channel: 6 x 1.728
+     - 10.368 um
+   * - Row channel: 5 x 2.160
+     - 10.800 um
+   * - Width: 1.728 + 134.784 + 10.368 + 95.040 + 10.368 + 95.040 + 1.728
+     - 349.056 um
+   * - Tallest die at 1.9 to 1: 349.056 / 1.9
+     - 183.71 um
+   * - Strips: at most 183.71 - 170.640 = 13.07 um together, so 6 steps of
+       2.160 um
+     - 4.320 um south, 8.640 um north
+   * - Height: 4.320 + 79.920 + 10.800 + 79.920 + 8.640
+     - 183.600 um
+   * - Die: 349.056 x 183.600
+     - 64,087 um², 1.901 to 1
+   * - Outside the partitions: 64,087 - 23,000 - 4 x 7,596
+     - about 10,700 um², for the top's 4,852 um²
+
+The outline was tried at placement, with the place stage's routing estimate,
+before anything was routed (outline trials record). The index placed without
+overflow at both revisions' widths once its fetch return was selected per
+table column and its outer channels were cut to 14 um, and the bank placed
+without overflow. The top did not fit. With the head register and sequencer at
+the west end of the row channel, as the channel budgets need, its best
+placement read -151.4 ps after legalization and 34,975 overflow, most of it
+over the banks, where the top's nets between the thin strips and the channels
+cross on M6 and M7. An outline with 77.760-um banks and 8.640-um strips
+(361.152 x 183.600 um) halved the overflow but read -157.2 ps. The design
+therefore stays on the outline above, and the aspect is a listed miss.
+
 Power
 -----
 

@@ -570,3 +570,113 @@ this folder, each named after its subject.
      - 185
      - 3,431
      - ``index_route.rst``
+   * - ``ctr_index-a``, 1.9-to-1 outline (134.784 x 170.640 um), outer channels 18 um
+     - trial on ``88e7f79``
+     - placement
+     - +8.1
+     - 0
+     -
+     - 886
+     -
+     - 3,040
+     - ``outline_trials.rst``
+   * - ``ctr_index-a``, 1.9-to-1 outline, outer channels 14 um
+     - trial on ``88e7f79``
+     - placement
+     - +5.2
+     - 0
+     -
+     - 317
+     -
+     - 3,038
+     - ``outline_trials.rst``
+   * - ``ctr_index-a``, 1.9-to-1 outline, fetch selected per column, outer channels 18 um
+     - trial on ``88e7f79``
+     - placement
+     - +1.0
+     - 0
+     -
+     - 128
+     -
+     - 3,024
+     - ``outline_trials.rst``
+   * - ``ctr_index-a``, 1.9-to-1 outline, fetch selected per column, outer channels 14 um
+     - trial on ``88e7f79``
+     - placement
+     - +7.4
+     - 0
+     -
+     - 0
+     -
+     - 3,025
+     - ``outline_trials.rst``
+   * - ``ctr_index-b``, 1.9-to-1 outline (126.144 um), both fixes
+     - trial on ``88e7f79``
+     - placement
+     - +1.5
+     - 0
+     -
+     - 0
+     -
+     - 3,015
+     - ``outline_trials.rst``
+   * - ``ctr_bank``, 1.9-to-1 outline (95.040 x 79.920 um)
+     - trial on ``88e7f79``
+     - placement
+     - +110.7
+     - 0
+     -
+     - 0
+     -
+     - 1,449
+     - ``outline_trials.rst``
+   * - ``ctr_bank``, 1.9-to-1 outline
+     - trial on ``88e7f79``
+     - route stage (stopped in the incremental global route)
+     - -23.9 (global route)
+     - -23.9
+     - -26.8 (global route)
+     - 0
+     -
+     -
+     - ``outline_trials.rst``
+   * - ``ctr_pool-a``, 1.9-to-1 outline, trial A (head and slot-word registers guided)
+     - trial on ``88e7f79``
+     - placement (legalization stopped)
+     - -353.2 (after repair)
+     -
+     -
+     -
+     -
+     -
+     - ``outline_trials.rst``
+   * - ``ctr_pool-a``, 1.9-to-1 outline, trial B (head registers guided until legalization)
+     - trial on ``88e7f79``
+     - placement
+     - -151.4 (+0.1 after repair)
+     - -20,963
+     -
+     - 34,975
+     -
+     - 4,721
+     - ``outline_trials.rst``
+   * - ``ctr_pool-a``, 1.9-to-1 outline, trial C (head with its logic at the spine crossing)
+     - trial on ``88e7f79``
+     - placement (legalization failed)
+     - -394.2 (after repair)
+     -
+     -
+     -
+     -
+     -
+     - ``outline_trials.rst``
+   * - ``ctr_pool-a``, outline with 77.760-um banks (361.152 x 183.600 um), trial B's placement
+     - trial on ``88e7f79``
+     - placement
+     - -157.2 (-12.9 after repair)
+     - -13,773
+     -
+     - 18,949
+     -
+     - 4,571
+     - ``outline_trials.rst``

@@ -1,0 +1,43 @@
+Hand-off views, revision A
+==========================
+
+``make THREADS=4 handoff REV=a`` on ``345d529`` built the hand-off of revision A
+from the signed-off final databases: top run 14, the bank of ``b783d89`` and index
+run 13. The run reused the netlists, parasitics and GDS that an earlier trial of the
+same scripts had written from the same databases (their stamps match) and wrote the
+abstracts, timing models and constraints again, in about five minutes. From an empty
+hand-off folder the same build took 9.5 minutes in that trial.
+
+The folder ``build/handoff-a`` holds 27 files: for each of ``ctr_pool``,
+``ctr_bank`` and ``ctr_index`` the GDS, LEF, netlist, SPEF, Liberty at the slow,
+typical and fast corners, and the SDC of the functional and shift modes, with
+``manifest.txt`` naming every file's size and sha256, the commit and the source
+databases::
+
+    Hand-off of ctr_pool, revision a
+
+    Commit 345d5294ec7f9649f559c5ce2df841761d259448, working tree dirty (4 paths):
+    ...
+    Sources (sha256, file)
+      aa2b8f6dfbe30a773e5ca71acacc8e6a53b48ee64394940e3733f544842ae5a1  build/ctr_pool-a/6_final.odb
+      713a852ba56ae105ff0dfdf99cd812f77bb4c328d0f3736f2f574ea87ef12f77  build/ctr_bank/6_final.odb
+      f130b72b03afe48fe0e9725d04bf6944bdd4c89c6331c7a5a743d967518b67bc  build/ctr_index-a/6_final.odb
+
+The dirty paths were records and documents, not flow or constraints. The top's GDS
+(174 MB) holds the top with both partitions' layouts, each cell once. The kit has
+one set of extraction rules, so each level has one SPEF for all three corners, as
+the manifest says.
+
+In the trial, OpenSTA read the hand-off files alone and gave the sign-off runs'
+figures: top +0.32 ps setup and +10.38 ps hold, bank +48.0 and +2.0 ps, index +4.7 and
++4.8 ps. The index's setup differs from sign-off's +2.8 ps on a port path, because the
+hand-off's SDC refers port delays to one register for all corners, and sign-off picks
+it in each corner's session.
+
+Bad inputs that stopped the build: a fast Liberty equal to the slow one, a truncated
+SPEF, a missing SDC, an extra file, a partition GDS of another revision inside the top,
+and a missing database (``make handoff REV=b`` stops at once, since revision B's top
+is not built).
+
+Not checked: the hand-off of revision B, and any timing run that joins the hand-off
+views with a chip.

@@ -13,17 +13,44 @@ the top `ctr_pool`, one `ctr_index` partition and four copies of `ctr_bank`.
 
 The specification is in `doc/plan.rst` (design, pipeline, credit loops, resets,
 floorplan and sizes), `doc/interface.rst` (ports and registers) and
-`doc/design_review.rst` (review findings and what covers each).
+`doc/design_review.rst` (review findings and what covers each). `doc/integration.rst` gives
+the chip integrator the outline, pins, clocks, port budgets and power.
 
 ## Status
 
-**RTL frozen; revision A signed off at every level.** The RTL is frozen at commit `e10dcce` (the index's input
+**RTL frozen; revision A signed off at every level, on an outline of 1.52 to 1 that misses
+the specification's 1.9 to 2.1 (listed in `signoff/pending`).** The RTL is frozen at commit `e10dcce` (the index's input
 registers on the free clock were its last change). Later RTL changes need a reason from
 a report, a review or a failing test. The head was changed after the freeze (`b8b5f28`, `b6ee801`) for the top's setup miss at
 sign-off and changed back, since neither version placed better (`runs/top_clock_tree.rst`,
 runs 3 and 4). The outline that the utilization targets give is
 319.680 x 209.520 um (66,979 um²), derived in `doc/plan.rst`, section "Outline at RTL
 freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
+
+- An outline of 1.9 to 1 was derived from the first pass's final cell areas (banks
+  95.040 x 79.920 um, index 134.784 x 170.640 um, die 349.056 x 183.600 um, 64,087 um²)
+  and tried at placement with the routing estimate (`runs/outline_trials.rst`). The index
+  placed without overflow once its fetch return was selected per table column and its
+  outer channels narrowed (886 overflow before), and the bank without overflow. The top
+  did not: three placements with the head and its sequencer at the west end of the row
+  channel missed, the best at -151.4 ps after legalization with 34,975 overflow (run 14:
+  -30.6 ps and a few hundred), and a fourth outline with lower banks and taller strips
+  (361.152 x 183.600 um) read -157.2 ps with 18,949 overflow. The outline was not adopted and the design stays
+  on run 14's; the RTL change and the index's channels stay out of it.
+- The top's pins are placed from a committed pin map (`flow/ctr_pool/pin_map.csv`, written
+  by `scripts/pin_map.tcl`), which the index's pipeline pins follow too. Top run 14's
+  pins match it; the flow with it was run to the floorplan only (`f188a8b`).
+- The floorplan check now also reads the die's outline, the SLVT share of every level and
+  of the whole block, and every top pin against the pin map. On run 14's final layouts:
+  SLVT 13.1% (bank), 12.7% (index), 12.4% (top) and 12.8% for the block; outline 1.518 to 1
+  (fails).
+- `make handoff REV=a` builds the hand-off views of revision A from the signed-off
+  databases (`runs/handoff.rst`). Revision B's top is signed off with
+  `signoff/b/ctr_pool.toml`, which holds its pins and pin order to revision A's final top.
+- Run 14's 2,637 hold buffers were traced (`runs/top_hold_buffers.rst`): 1,452 feed scan
+  inputs between registers of different clock-gate leaves, and 123 sit between the
+  index's lane outputs and the merge registers. Restitching the chains by leaf after the
+  tree is the fix; it needs a top run and was not run.
 
 - The partitions' supply pins now lie at the top's drop points, and the top's M8 straps
   drop onto them every 4.914 um (`runs/ir_drop.rst`), for the static IR drop.
@@ -56,8 +83,9 @@ freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
   hold at -25.7 ps in its ECO stage; its sign-off command was not run. The revision B top
   is not built.
 
-The sign-off command has no open item on revision A, so `signoff/pending` is empty. The
-project's open items are in the status above. Each figure below names the run
+The sign-off command has no open item on revision A. `signoff/pending` lists the project's
+two misses: the outline's aspect and the spine's budget, both from the top's floorplan
+check. Each figure below names the run
 that gave it; the run table in `runs/README.rst` gives the commit of each run.
 
 | Target | Specification | Measured | Run |
@@ -68,8 +96,8 @@ that gave it; the run table in `runs/README.rst` gives the commit of each run.
 | Latency, accepted to counter written | at most 11 cycles without contention | 10 from an empty queue and after a repaid conflict; 11 for the group that waited on a read-and-clear | `scripts/latency/run.sh` |
 | Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% and index 43.3% (run 12; run 13 is its layout) at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
 | Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine segment between bank 0 and the index holds 62.7% of cell area (top run 14, open) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
-| Outline | about twice as wide as tall | 317.952 x 209.520 um built, 319.680 x 209.520 um derived (1.53 to 1, see the plan) | `doc/plan.rst`, Outline at RTL freeze |
-| SLVT share | at most 35% of cells | bank 20%, index 17%, top 18% at synthesis | `runs/first_synthesis.rst` |
+| Outline | 1.9 to 2.1 wide to tall, at most 67,000 um² | 317.952 x 209.520 um, 1.518 to 1, 66,617 um² (top run 14, **miss**); 349.056 x 183.600 um (1.901 to 1) tried and not adopted, best top placement -151.4 ps and 34,975 overflow | `runs/outline_trials.rst`, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 35% of cells, each level and the whole block | bank 13.1% (`b783d89`), index 12.7% (run 13), top 12.4% (run 14), block 12.8%, on the final layouts | `scripts/check_floorplan.tcl` |
 | Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | fed at the top's drop points: bank 0.65% (`b783d89`), index 0.30% (run 13), top 1.30% on VDD and 0.98% on VSS (run 14) at sign-off; added at the partitions up to 1.87% (top run 14) | `runs/ir_drop.rst`, `runs/bank_backend.rst`, `scripts/ir_sum/run.sh` |
 | Clock slew | 60 ps at TT | bank 49.5 ps (`b783d89`), index 38.7 ps (run 13); top 38.0 ps (run 14; run 13 read 74.0 ps at one of 5,197 pins); index port-register skew 39.7 ps against 50 ps (run 13) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 | DRC and LVS | clean | bank clean (`b783d89`); index clean in the checked windows with no router violations (run 13); top clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations (run 14) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
@@ -90,7 +118,8 @@ make ctr_bank-place        # one run through placement: synth, floorplan, pdn, p
 make place                 # every run through placement
 make check-latency check-xprop check-scan-ctr_bank
 signoff run signoff/ctr_bank.toml              # a level's sign-off
-signoff run signoff/ctr_pool.toml -D rev=b     # revision B of the top
+signoff run signoff/b/ctr_pool.toml -D rev=b   # revision B of the top
+make handoff REV=a         # hand-off views of the finished runs of a revision
 ```
 
 Stages rerun when the content of their inputs changes, not their dates.
@@ -101,7 +130,8 @@ The test command is `make ci`, which `.ci/run` calls after installing what it us
 It runs `signoff run --only lock,design,bench` on every level with coverage and
 mutants at the top, the bank's flow through placement, `signoff run --early` on every
 level, the latency check, scan shift through the bank's chains, and the floorplan
-check on the placed bank and on a bad input that must fail. It took about 8 minutes on 15 cores from an empty build folder.
+check on the placed bank and on two bad inputs (a pin off its edge, every cell in SLVT)
+that must fail. It took about 8 minutes on 15 cores from an empty build folder.
 
 ## Project checks
 
@@ -109,7 +139,7 @@ check on the placed bank and on a bad input that must fail. It took about 8 minu
 
 | Script | Checks |
 |---|---|
-| `scripts/check_floorplan.tcl` | utilization, pin sides, layers and order, memory orientation and keep-outs, partition origins on the site, track and row grids, channel widths and segment budgets, placement legality, supplies, scan chains |
+| `scripts/check_floorplan.tcl` | utilization, pin sides, layers and order, memory orientation and keep-outs, partition origins on the site, track and row grids, channel widths and segment budgets, placement legality, supplies, scan chains, the die's aspect and area, the SLVT share of each level and of the whole block, and every top pin against the pin map |
 | `scripts/latency/run.sh` | accepted to counter written, from an empty queue, after a conflict and after a read-and-clear |
 | `scripts/xprop/run.sh` | no control output unknown after reset (Icarus, four-state, on the RTL as written) |
 | `scripts/scan_shift/run.sh` | a pattern shifted through every chain of a netlist, at 100 MHz |
@@ -136,5 +166,5 @@ SIGNOFF PASS as passed.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, with per-level files |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/`, `tests/cases/` | project checks and their bad inputs |
-| `doc/` | specification, interface, review |
+| `doc/` | specification, interface, review, integration notes |
 | `runs/` | run table, run records and layout pictures |
