@@ -372,4 +372,157 @@ proc after_tree {} {
     puts [format "partition %s: pin at %.1f ps after the delay" $name \
       [get_property [get_pins $name/clk] arrival_max_rise]]
   }
+  restitch_scan_by_leaf
+}
+
+# Scan chains by clock leaf
+# The place stage stitches each chain by position within each clock gate's registers, and
+# the tree then spreads those registers over many leaves, so a chain stepped from leaf to
+# leaf every few registers. In top run 14, 1,452 of the 2,637 hold buffers stood on scan
+# inputs. Each chain of the core clock is stitched again after the tree: a leaf's
+# registers in a row, and the leaves in a greedy walk from the scan input to the nearest
+# leaf that is not clocked more than leaf_slack later than the last, or to a later one at a
+# cost per ps.
+set leaf_slack 5.0
+set leaf_late_cost 2.0
+
+proc chain_flops {index} {
+  set block [ord::get_db_block]
+  set start [port_buffer [find_bterm "scan_in\[$index\]"]]
+  set stop [port_buffer [find_bterm "scan_out\[$index\]"]]
+  set net [[$start findITerm Y] getNet]
+  set flops {}
+  set buffers {}
+  while {1} {
+    set next {}
+    set frontier [list $net]
+    while {[llength $frontier] && $next eq ""} {
+      set more {}
+      foreach n $frontier {
+        foreach iterm [$n getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          if {$inst eq $stop} {
+            set next stop
+          } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+            set next $inst
+          } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend buffers $inst
+            lappend more [[$inst findITerm Y] getNet]
+          }
+        }
+        if {$next ne ""} {
+          break
+        }
+      }
+      set frontier $more
+    }
+    if {$next eq ""} {
+      error "scan chain $index breaks after [llength $flops] flops"
+    }
+    if {$next eq "stop"} {
+      break
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return [list $flops $buffers]
+}
+
+proc restitch_chain {index arrivals} {
+  set block [ord::get_db_block]
+  lassign [chain_flops $index] flops buffers
+
+  # Leaves: registers, centre and mean clock arrival
+  set leaves [dict create]
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set items {}
+  dict for {leaf members} $leaves {
+    set sum_x 0
+    set sum_y 0
+    set sum_t 0.0
+    foreach flop $members {
+      lassign [$flop getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      set sum_t [expr {$sum_t + [dict get $arrivals [$flop getName]]}]
+    }
+    set n [llength $members]
+    set members [lsort -command {apply {{a b} {
+      expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $members]
+    lappend items [list [expr {$sum_x / $n}] [expr {$sum_y / $n}] [expr {$sum_t / $n}] $members]
+  }
+
+  # Greedy walk from the scan input
+  set start [port_buffer [find_bterm "scan_in\[$index\]"]]
+  lassign [$start getLocation] cx cy
+  set ct 1e9
+  set order {}
+  while {[llength $items]} {
+    set best -1
+    set best_cost 1e18
+    set i 0
+    foreach item $items {
+      lassign $item x y t
+      set cost [expr {abs($x - $cx) + abs($y - $cy)}]
+      set late [expr {$t - $ct - $::leaf_slack}]
+      if {$late > 0} {
+        set cost [expr {$cost + $late * $::leaf_late_cost * 1000}]
+      }
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $i
+      }
+      incr i
+    }
+    lassign [lindex $items $best] cx cy ct members
+    lappend order {*}$members
+    set items [lreplace $items $best $best]
+  }
+
+  # A chain ends away from synchronizer first stages
+  set last [llength $order]
+  while {$last > 1 && [regexp -nocase {sync} [[lindex $order [expr {$last - 1}]] getName]]} {
+    incr last -1
+  }
+  set order [concat [lrange $order 0 [expr {$last - 2}]] [lrange $order $last end] [lindex $order [expr {$last - 1}]]]
+
+  # Stitch, then drop the buffers that now drive nothing
+  set net [[$start findITerm Y] getNet]
+  foreach flop $order {
+    set si [$flop findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [[$flop findITerm QN] getNet]
+  }
+  set sink [[port_buffer [find_bterm "scan_out\[$index\]"]] findITerm A]
+  $sink disconnect
+  $sink connect $net
+  set removed 0
+  foreach buffer [lreverse $buffers] {
+    set out [[$buffer findITerm Y] getNet]
+    if {[llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0} {
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $out
+      incr removed
+    }
+  }
+  puts "scan chain $index: [llength $order] flops on [dict size $leaves] leaves, $removed buffers removed"
+}
+
+source flow/port_buffers.tcl
+
+proc restitch_scan_by_leaf {} {
+  set arrivals [dict create]
+  foreach pin [get_pins */CLK] {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict set arrivals [[$iterm getInst] getName] [expr {[get_property $pin arrival_max_rise] + 0.0}]
+  }
+  foreach index {10 11} {
+    restitch_chain $index $arrivals
+  }
 }
