@@ -1307,6 +1307,14 @@ gates are ``ctr_icg`` cells (``ICGx1_ASAP7_75t_R``) with their test enable
 from ``scan_en``, so every gated clock runs during shift. The RTL ties
 ``scan_out`` low, and the flow stitches the chains.
 
+At the top the tree splits each clock gate into copies and spreads their
+registers over many leaf buffers, so a chain stitched at placement would step
+between leaves of different insertion delay every few registers, and each such
+step needs hold buffers at the fast corner. The top's tree stage therefore
+stitches its core-clock chains again after the tree: a leaf's registers in a
+row, and the leaves in a walk that avoids stepping to a leaf clocked more than
+5 ps later. The runs' record of the top's hold buffers gives the effect.
+
 Verification
 ------------
 

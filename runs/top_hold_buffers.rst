@@ -49,9 +49,49 @@ By area the buffers sit in the east row channel (69 um², beside the east banks'
 crossbar registers), the strips (65 um², where most skid words are), the spine
 (38 um²) and the column channel (21 um²).
 
-Fix, not yet run: stitch the top's chains after the tree, by clock leaf, so that a hop
-stays on one leaf buffer, with the order along a chain taken from later to earlier
-leaves where it must cross. That moves the stitch from the place stage to the tree
-stage, so it needs a top run of about three hours, which this session did not start.
-The index-to-merge class needs the index's lane registers' latency in the tree stage's
-partition delay step.
+Fix
+---
+
+The tree stage now stitches the core clock's chains again after the tree (``b0a7430``):
+each leaf's registers in a row, and the leaves in a greedy walk from the scan input
+that goes to the nearest leaf clocked no more than 5 ps later than the last, and to a
+later one only at a cost of 2 um per ps. The pclk chain (210 flops) is left as it is.
+Top run 15 rebuilt run 14 in a scratch folder with it, from the floorplan, on views
+written from the same partition databases, 8 threads. Its placement repeated run 14's
+(-30.6 ps after legalization) and passed its route gate at -18.6/+12.0 ps (run 14:
+-22.9/+12.0). The chains came out at 2,490 and 2,491 flops on 326 and
+365 leaves, and 899 buffers that had driven only scan inputs were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+     - Run 15
+   * - Hold endpoints after the tree
+     - 759
+     - 630
+   * - Hold buffers, tree stage
+     - 718
+     - 594
+   * - Global route, setup WNS / TNS (ps)
+     - -169.6 / -9,767
+     - -38.8 / -261
+   * - Global route, hold WNS / TNS (ps)
+     - -88.6 / -8,380
+     - -10.8 / -55
+   * - Global route wire (um)
+     - 563,104
+     - 485,239
+   * - Hold buffers, route stage
+     - 1,919
+     - 615
+   * - Setup after the incremental route (ps)
+     - -25.3
+     - -21.6
+
+Global routing needed 78 mm less wire, most likely from the chains' shorter hops and
+the hold buffers that were not needed; the setup gain at global route was not traced
+further. The index-to-merge class is
+untouched; it needs the lane registers' latency in the tree stage's partition delay
+step.
