@@ -680,3 +680,33 @@ this folder, each named after its subject.
      -
      - 4,571
      - ``outline_trials.rst``
+   * - ``ctr_bank`` on the current flow (pin map, derived drop points)
+     - ``cdbe781``
+     - detailed route, ECO
+     - +49.0 (final database byte-identical to ``b783d89``'s)
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 1,816
+     - ``outline_trials.rst``
+   * - ``ctr_pool-a``, run 15 (run 14 with the scan restitch by leaf, scratch folder)
+     - ``b0a7430``
+     - global-route repair
+     - -18.6 (-38.8 before repair)
+     - -22.6
+     - +12.0 (-10.8 before repair)
+     - 0
+     -
+     -
+     - ``top_hold_buffers.rst``
+   * - ``ctr_pool-a``, run 15 (scratch folder)
+     - ``b0a7430``
+     - detailed route, ECO, sign-off
+     - +13.2 (-35.2 before the ECO)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 4,426
+     - ``top_hold_buffers.rst``

@@ -63,6 +63,11 @@ read data crossed the table block. Two fixes were tried, apart and together:
      - 40.7%
      - 0
 
+.. figure:: outline_trial_index.png
+
+   Index revision A on the 1.9-to-1 outline, placed with the fetch selected per
+   column and 14-um outer channels (no overflow).
+
 Revision B's index, 8.640 um narrower, overflowed by 836 with neither fix and
 by none with both (+1.5 ps, 43.4% at placement). The RTL change passed the
 index's and the top's bench runs and the top's mutants, coverage and design
@@ -150,6 +155,11 @@ in the spine (3,946)::
     M6   1155329   371579   32.16%   13 /  1 / 13329
     M7   1179164   373958   31.71%    1 /  9 /  5630
 
+.. figure:: outline_trial_top.png
+
+   Top trial B placed on the 1.9-to-1 outline: the index on the west, the four banks,
+   and the top's cells in the 4.32-um and 8.64-um strips and the channels.
+
 What limits the top here is room and routing across the banks. Its 4,852 um²
 in 10,700 um² of thin channels and strips need routes between the strips and
 the row channel that can only cross the banks on M6 and M7, where the M8
@@ -176,3 +186,8 @@ figures, and closure goes on from the signed-off outline of top run 14. The inde
 column select and channels, and the trials' placement guides, are left out of the
 design; they are the starting point if the outline is taken up again, together with
 the legalization loss in the head's loop and the top's routes across the banks.
+
+The trials had overwritten the early stages of every level in the build folder. The
+bank was rebuilt from its floorplan on the current flow (``cdbe781``: the pin map and
+the drop points derived from the outline), and its final database came out
+byte-identical to the signed-off bank's (sha256 ``713a852b...``).

@@ -37,17 +37,17 @@ ctr_pool-a,bench_measure_end_ns,7706
 ctr_pool-a,bench_measure_start_ns,1706
 ctr_pool-a,bench_peak_updates_per_cycle,16
 ctr_pool-a,bench_updates_per_kcycle,16000
-ctr_pool-a,cell_area_um2,4669.29
+ctr_pool-a,cell_area_um2,4425.55
 ctr_pool-a,core_area_um2,66445.6
 ctr_pool-a,die_area_um2,66617.3
 ctr_pool-a,excepted_endpoints,832
 ctr_pool-a,exceptions,18
-ctr_pool-a,hold_slack_ns,0.010382
+ctr_pool-a,hold_slack_ns,0.006986
 ctr_pool-a,max_delays_ns,1
 ctr_pool-a,period_ns,1
-ctr_pool-a,power_mw,257.33
-ctr_pool-a,setup_slack_ns,0.000316
+ctr_pool-a,power_mw,257.159
+ctr_pool-a,setup_slack_ns,0.013243
 ctr_pool-a,sustained_throughput_pct,100
 ctr_pool-a,synth_cells,21327
 ctr_pool-a,timed_endpoints,22872
-ctr_pool-a,wire_length_um,494053
+ctr_pool-a,wire_length_um,426703

@@ -90,6 +90,28 @@ written from the same partition databases, 8 threads. Its placement repeated run
      - -25.3
      - -21.6
 
+Run 15 then went on through detailed routing (no violations after 7 iterations, 70
+minutes, 426,702 um of wire and 420,828 vias against run 14's 494,052 um and 457,655),
+extraction (-35.2 ps before the ECO, run 14: -54.5 ps) and the threshold ECO (79 cells
+one flavour faster and 4 clock cells moved, +13.2 ps setup and +7.0 ps hold, SLVT 13.0%;
+run 14: +0.3 and +10.4 ps). Its final database holds 1,212 hold buffers (105.5 um²)
+against run 14's 2,637 (213 um²); 919 of them still feed scan inputs, 648 between skid
+slot words, where a slot's registers share few leaves with their chain neighbours.
+
+Sign-off ran in a clean clone of ``f402cb2`` whose build folder held run 15 and the
+partitions' final files (``signoff run signoff/ctr_pool.toml -j 7 --record``):
+SIGNOFF PASS with 28 checks (the lock check does not apply outside the checkout), setup
++13.2 ps, hold +7.0 ps, clock slew 36.7 ps at TT, static IR drop 1.27% (VDD) and 0.93%
+(VSS), DRC in the checked windows and LVS passed. The first attempt had failed the partitions' levels check, because the
+bank's GDS there had been streamed again by the bank's rebuild and no bank run had judged
+it; with that, the top's drop run had drawn no bank current, which the summed-drop script
+caught (``power/u_bank0`` to ``u_bank3`` at 0 mW). The bank's own sign-off on the same
+files then ended SIGNOFF PASS (26 checks; the lock check does not apply outside the
+checkout), and the top's was run again. The project's checks on run 15: flat timing
+passes (+10.81 ps setup, +4.27 ps hold), the summed IR drop passes at every partition (worst 1.87%), scan shift passes on the top's 13
+chains (15,248 flops), and the floorplan check fails the outline (1.518 to 1) and the spine
+segment beside bank 0 (60.2%, run 14 62.7%), with SLVT at 13.0% for the top and the block.
+
 Global routing needed 78 mm less wire, most likely from the chains' shorter hops and
 the hold buffers that were not needed; the setup gain at global route was not traced
 further. The index-to-merge class is

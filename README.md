@@ -9,7 +9,7 @@ sub-banks in four bank partitions, where a read-add-write pipeline adds them to
 profiles over APB4. The block is implemented in ASAP7 at 1.0 GHz in three levels:
 the top `ctr_pool`, one `ctr_index` partition and four copies of `ctr_bank`.
 
-![Routed top, revision A (run 14): the index on the west, four banks, the top's logic in the channels and the edge strips](runs/ctr_pool-a_final.png)
+![Routed top, revision A (run 15): the index on the west, four banks, the top's logic in the channels and the edge strips](runs/ctr_pool-a_final.png)
 
 The specification is in `doc/plan.rst` (design, pipeline, credit loops, resets,
 floorplan and sizes), `doc/interface.rst` (ports and registers) and
@@ -49,8 +49,12 @@ freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
   `signoff/b/ctr_pool.toml`, which holds its pins and pin order to revision A's final top.
 - Run 14's 2,637 hold buffers were traced (`runs/top_hold_buffers.rst`): 1,452 feed scan
   inputs between registers of different clock-gate leaves, and 123 sit between the
-  index's lane outputs and the merge registers. Restitching the chains by leaf after the
-  tree is the fix; it needs a top run and was not run.
+  index's lane outputs and the merge registers. The top's tree stage now stitches its
+  chains again by clock leaf (`b0a7430`). Run 15, run 14 rebuilt with it in a scratch
+  folder, needed 594 and 615 hold buffers at the tree and route stages (run 14: 718 and
+  1,919) and passed its route gate at -18.6/+12.0 ps (run 14: -22.9/+12.0).
+- The bank rebuilt on the current flow gave a final database byte-identical to the
+  signed-off one (`b783d89`).
 
 - The partitions' supply pins now lie at the top's drop points, and the top's M8 straps
   drop onto them every 4.914 um (`runs/ir_drop.rst`), for the static IR drop.
@@ -63,6 +67,19 @@ freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
   layout with the new pins (`runs/ir_drop.rst`, `runs/index_route.rst`): setup +2.8 ps,
   hold +4.8 ps, port-register skew 39.7 ps, clock slew 38.7 ps at TT, IR drop 0.21% and
   0.30%.
+- `ctr_pool-a` run 15 is the signed-off top: run 14's flow with the tree stage's scan
+  restitch by clock leaf (`b0a7430`), built from its floorplan in a scratch folder by
+  running each stage's script with the Makefile's settings, on views written from the
+  signed-off partition databases (`runs/top_hold_buffers.rst`). It routed with no router
+  violations, and `signoff run signoff/ctr_pool.toml` ended **SIGNOFF PASS** with 28 checks (the lock check does not
+  apply outside the checkout; it passes here). Setup
+  +13.2 ps, hold +7.0 ps, clock slew 36.7 ps at TT, static IR drop 1.27% (VDD) and 0.93% (VSS). It holds 1,212 hold
+  buffers against run 14's 2,637, and 426,702 um of wire against 494,052 um. Because it
+  was not built by `make`, `build/ctr_pool-a` still holds run 14, and `make` rebuilds the
+  top from its floorplan. The project's checks ran on it one at a time, not through
+  `make signoff`: flat timing passes (+10.81 ps, hold +4.27 ps), the summed IR drop passes
+  (worst 1.87%), scan shift passes, and the floorplan check fails the outline (1.518 to 1)
+  and the spine segment beside bank 0 (60.2%).
 - `ctr_pool-a` run 14 is routed with no router violations, streamed to GDS and **signed
   off**: `signoff run signoff/ctr_pool.toml` ended SIGNOFF PASS with 29 checks
   (`runs/top_clock_tree.rst`, run 14). Setup +0.32 ps, hold +10.38 ps, clock slew 38.0 ps
@@ -90,16 +107,16 @@ that gave it; the run table in `runs/README.rst` gives the commit of each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +49.0 ps (`b783d89`), index +2.8 ps (run 13), top +0.32 ps (run 14) at sign-off; flat +0.32 ps (top run 14) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| Hold at FF, 8 ps uncertainty | no negative slack | bank +2.0 ps (`b783d89`), index +4.8 ps (run 13), top +10.38 ps (run 14) at sign-off; flat +4.01 ps, inside the banks +4.0 to +4.3 ps (top run 14) | same, `scripts/flat_timing/run.sh` |
+| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +49.0 ps (`b783d89`), index +2.8 ps (run 13), top +13.2 ps (run 15; run 14 +0.32 ps) at sign-off; flat +10.81 ps (top run 15) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Hold at FF, 8 ps uncertainty | no negative slack | bank +2.0 ps (`b783d89`), index +4.8 ps (run 13), top +7.0 ps (run 15; run 14 +10.38 ps) at sign-off; flat +4.27 ps, inside the banks (top run 15) | same, `scripts/flat_timing/run.sh` |
 | Sustained rate | at least 99% of the peak | 100% (16,000 updates per 1,000 cycles, peak 16 per cycle) | bench `test=workload`, `runs/bench_first_pass.rst` |
 | Latency, accepted to counter written | at most 11 cycles without contention | 10 from an empty queue and after a repaid conflict; 11 for the group that waited on a read-and-clear | `scripts/latency/run.sh` |
 | Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% and index 43.3% (run 12; run 13 is its layout) at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
-| Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine segment between bank 0 and the index holds 62.7% of cell area (top run 14, open) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
+| Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine segment between bank 0 and the index holds 60.2% of cell area (top run 15, open; run 14 62.7%) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
 | Outline | 1.9 to 2.1 wide to tall, at most 67,000 um² | 317.952 x 209.520 um, 1.518 to 1, 66,617 um² (top run 14, **miss**); 349.056 x 183.600 um (1.901 to 1) tried and not adopted, best top placement -151.4 ps and 34,975 overflow | `runs/outline_trials.rst`, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 35% of cells, each level and the whole block | bank 13.1% (`b783d89`), index 12.7% (run 13), top 12.4% (run 14), block 12.8%, on the final layouts | `scripts/check_floorplan.tcl` |
-| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | fed at the top's drop points: bank 0.65% (`b783d89`), index 0.30% (run 13), top 1.30% on VDD and 0.98% on VSS (run 14) at sign-off; added at the partitions up to 1.87% (top run 14) | `runs/ir_drop.rst`, `runs/bank_backend.rst`, `scripts/ir_sum/run.sh` |
-| Clock slew | 60 ps at TT | bank 49.5 ps (`b783d89`), index 38.7 ps (run 13); top 38.0 ps (run 14; run 13 read 74.0 ps at one of 5,197 pins); index port-register skew 39.7 ps against 50 ps (run 13) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| SLVT share | at most 35% of cells, each level and the whole block | bank 13.1% (`b783d89`), index 12.7% (run 13), top 13.0% (run 15), block 13.0%, on the final layouts | `scripts/check_floorplan.tcl` |
+| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | fed at the top's drop points: bank 0.65% (`b783d89`), index 0.30% (run 13), top 1.27% on VDD and 0.93% on VSS (run 15; run 14 1.30% and 0.98%) at sign-off; added at the partitions up to 1.87% (top run 15) | `runs/ir_drop.rst`, `runs/bank_backend.rst`, `scripts/ir_sum/run.sh` |
+| Clock slew | 60 ps at TT | bank 49.5 ps (`b783d89`), index 38.7 ps (run 13); top 36.7 ps (run 15; run 14 38.0 ps); index port-register skew 39.7 ps against 50 ps (run 13) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 | DRC and LVS | clean | bank clean (`b783d89`); index clean in the checked windows with no router violations (run 13); top clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations (run 14) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 | Bench coverage and mutants (top) | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.6% branches, 90% and 95% | `runs/bench_first_pass.rst` |
 | Cells | about 111,000 placed | bank 11,930 routed (x 4, `b783d89`), index 27,964 routed (run 13), top 30,301 routed (run 14): 105,985 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
