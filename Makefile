@@ -111,6 +111,10 @@ $(foreach run,$(RUNS),$(eval $(call run_rules,$(run),$(call level,$(run)),$(call
 # channels.
 ECO_RUNS ?= ctr_bank ctr_index-a ctr_index-b ctr_pool-a ctr_pool-b
 VT_ECO_RUNS ?= ctr_index-a ctr_index-b ctr_pool-a ctr_pool-b
+# The runs in ECO_BUFFER_RUNS also buffer, in that stage, the load pins that still miss the
+# data slew limit or the hold margin on the extracted wires (see flow/eco_vt.tcl); revision
+# A's runs meet both at sign-off without that step.
+ECO_BUFFER_RUNS ?= ctr_index-b
 eco = $(if $(filter $(1),$(ECO_RUNS)),1,0)
 eco_script = $(if $(filter $(1),$(VT_ECO_RUNS)),flow/eco_vt.tcl)
 routed_db = $(if $(filter 1,$(call eco,$(1))),6_eco.odb,6_route.odb)
@@ -124,7 +128,7 @@ $(1)-finish: build/$(1)/6_final.odb build/$(1)/6_final.gds
 
 $(call stage_rules,$(1),cts,4_place.odb,5_cts.odb,$(BACKEND_SCRIPTS))
 $(call stage_rules,$(1),route,5_cts.odb,6_route.odb,$(BACKEND_SCRIPTS))
-$(call stage_rules,$(1),eco,6_route.odb,6_eco.odb,$(BACKEND_SCRIPTS),,$(call eco_script,$(1)))
+$(call stage_rules,$(1),eco,6_route.odb,6_eco.odb,$(BACKEND_SCRIPTS),$(if $(filter $(1),$(ECO_BUFFER_RUNS)),ECO_BUFFERS=1),$(call eco_script,$(1)))
 $(call stage_rules,$(1),finish,$(call routed_db,$(1)),6_final.odb,$(BACKEND_SCRIPTS),$(if $(filter 1,$(call eco,$(1))),ECO=1))
 build/$(1)/6_final.gds: build/$(1)/6_final.odb
 endef

@@ -446,6 +446,209 @@ proc reroute_marked_nets {} {
 }
 reroute_marked_nets
 
+# Buffers for the last slew and hold misses, for the runs that the Makefile names
+# (ECO_BUFFERS=1)
+# The flavour swaps above move no wire, so a long net whose load pin misses the slew limit
+# on the extracted wires stays over it, and a hold miss whose cells are all in the slowest
+# flavour stays short. In revision B's index (run 3), sign-off read 408.8 ps at
+# u_pipe0_write_buffer_60/A against 320 ps: repair buffer wire4834 in the middle channel
+# (79, 109 um) drives it 100 um away, beside the north-west table (16, 145), and the route
+# stage's repairs on global-route wires had left the net whole. Its reset input
+# (rst_n into rst_logic_n, whose register hangs late on its leaf) ended this stage at
+# -3.3 ps of hold on the extracted wires, with every cell on the path in the slowest
+# flavour, where sign-off read +0.06 ps. Each load pin over the slew limit less the margin
+# gets a buffer half-way along the Manhattan path from its driver, which drives that pin
+# alone; each hold endpoint under the hold margin with setup to spare gets a hold buffer
+# at its pin. Only the new cells are legalized, and only the changed nets are routed again.
+# Revision A's runs meet both at sign-off without this step.
+proc slew_buffer_spot {driver load} {
+  lassign [pin_center $driver] x1 y1
+  lassign [pin_center $load] x2 y2
+  set half [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / 2}]
+  set spots {}
+  # along x first, then along y first
+  foreach order {xy yx} {
+    set x $x1
+    set y $y1
+    set left $half
+    foreach axis [split $order {}] {
+      set span [expr {$axis eq "x" ? $x2 - $x1 : $y2 - $y1}]
+      set step [expr {min(abs($span), $left) * ($span < 0 ? -1 : 1)}]
+      if {$axis eq "x"} {
+        set x [expr {$x + $step}]
+      } else {
+        set y [expr {$y + $step}]
+      }
+      set left [expr {$left - abs($step)}]
+    }
+    lappend spots [list $x $y]
+  }
+  # the first spot that no memory or partition covers
+  foreach spot $spots {
+    lassign $spot x y
+    set free 1
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getType] eq "BLOCK"} {
+        set box [$inst getBBox]
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          set free 0
+        }
+      }
+    }
+    if {$free} {
+      return $spot
+    }
+  }
+  return [lindex $spots 0]
+}
+
+proc repair_by_buffers {slew_margin slew_master hold_margin hold_master setup_room} {
+  set block [ord::get_db_block]
+  set limit [sta::max_slew_check_limit]
+  # {load pin, driver pin, reason, master, spot}
+  set loads {}
+  set worst 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver || ![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [sta::find_pin [$iterm getName]] slew_max]
+      set worst [expr {max($worst, $slew)}]
+      if {$slew > $limit - $slew_margin} {
+        lappend loads [list $iterm $driver [format "slew %.1f ps" $slew] $slew_master \
+          [slew_buffer_spot $driver $iterm]]
+      }
+    }
+  }
+  puts [format "data slew before the buffers: worst %.1f ps, %d load pins over %.1f ps" \
+    $worst [llength $loads] [expr {$limit - $slew_margin}]]
+  set holds 0
+  foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
+    set pin [[$path vertex] pin]
+    set hold [sta::time_sta_ui [$path slack]]
+    set setup [get_property $pin slack_max]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $setup < $setup_room} {
+      puts [format "hold %.1f ps at %s left: setup %.1f ps" $hold [get_full_name $pin] $setup]
+      continue
+    }
+    lappend loads [list $iterm [[$iterm getNet] getFirstOutput] [format "hold %.1f ps" $hold] \
+      $hold_master [pin_center $iterm]]
+    incr holds
+  }
+  puts "hold endpoints under $hold_margin ps with setup over $setup_room ps: $holds"
+  if {![llength $loads]} {
+    return
+  }
+
+  # Routing layers as in the route stage; the level's file may tighten the slew limit for
+  # that stage, and the SDC's limit is set again after it.
+  set max_layer M5
+  set clock_min_layer M2
+  set level_route flow/$::env(LEVEL)/route.tcl
+  if {[file exists $level_route]} {
+    source $level_route
+  }
+  set_max_transition $limit [current_design]
+  set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
+  set_global_routing_layer_adjustment M2-$max_layer 0.10
+
+  global_route -start_incremental
+  set index 0
+  set new {}
+  set touched {}
+  foreach load $loads {
+    lassign $load iterm driver reason master_name spot
+    lassign $spot x y
+    set master [[ord::get_db] findMaster $master_name]
+    set net [$iterm getNet]
+    set buffer [odb::dbInst_create $block $master "eco_buffer_$index"]
+    set branch [odb::dbNet_create $block "eco_buffer_${index}_net"]
+    $iterm disconnect
+    $iterm connect $branch
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr {int($x - [$master getWidth] / 2)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    lappend new $buffer
+    lappend touched $net
+    puts [format "%s (%s): %s %s at %.3f %.3f um on %s" [$iterm getName] $reason [$buffer getName] \
+      $master_name [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$net getName]]
+    incr index
+  }
+  global_connect
+
+  # Only the new buffers move in legalization.
+  set unchanged {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new $inst] < 0} {
+      lappend unchanged $inst
+    }
+  }
+  foreach inst $unchanged {
+    $inst setPlacementStatus LOCKED
+  }
+  adopt_into_regions
+  detailed_placement
+  foreach inst $unchanged {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  foreach buffer $new {
+    lassign [$buffer getLocation] x y
+    puts [format "%s legalized at %.3f %.3f um" [$buffer getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/6_eco_congestion.rpt
+  detailed_route -output_drc $::env(BUILD)/reports/6_eco_buffers_drc.rpt -droute_end_iter 20 -verbose 1
+  check_antennas -report_file $::env(BUILD)/reports/6_eco_buffers_antennas.rpt
+  global_connect
+  puts "router violations after the buffers: [drt::detailed_route_num_drvs]"
+
+  # The changed nets' parasitics, extracted again in a session of its own
+  set db $::env(BUILD)/6_eco_buffers.odb
+  set spef $::env(BUILD)/6_eco_buffers.spef
+  write_db $db
+  set file [open $::env(BUILD)/6_eco_buffers_extract.tcl w]
+  puts $file "read_db $db
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms
+}
+define_process_corner -ext_model_index 0 extracted
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $spef"
+  close $file
+  exec openroad -exit -no_init -threads $::env(THREADS) $::env(BUILD)/6_eco_buffers_extract.tcl \
+    >& $::env(BUILD)/6_eco_buffers_extract.log
+  file delete $db
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $spef
+  }
+  foreach load $loads {
+    set name [[lindex $load 0] getName]
+    set pin [sta::find_pin $name]
+    puts [format "%s after the buffers: slew %.1f ps, hold %.1f ps, setup %.1f ps" $name \
+      [get_property $pin slew_max] [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  report_stage_timing "after the buffers"
+}
+if {[info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS)} {
+  repair_by_buffers 16.0 BUFx6f_ASAP7_75t_L $hold_margin HB1xp67_ASAP7_75t_R 50.0
+}
+
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $reports/6_eco_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded \

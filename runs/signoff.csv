@@ -32,6 +32,23 @@ ctr_index-a,setup_slack_ns,0.002818
 ctr_index-a,synth_cells,22794
 ctr_index-a,timed_endpoints,10964
 ctr_index-a,wire_length_um,390929
+ctr_index-b,bench_heavy_conflict_lost_cycles,15
+ctr_index-b,bench_measure_end_ns,7706
+ctr_index-b,bench_measure_start_ns,1706
+ctr_index-b,bench_peak_updates_per_cycle,16
+ctr_index-b,bench_updates_per_kcycle,16000
+ctr_index-b,cell_area_um2,3418.59
+ctr_index-b,core_area_um2,20803.9
+ctr_index-b,die_area_um2,20864.6
+ctr_index-b,excepted_endpoints,0
+ctr_index-b,exceptions,4
+ctr_index-b,hold_slack_ns,0.0031
+ctr_index-b,period_ns,1
+ctr_index-b,power_mw,24.2807
+ctr_index-b,setup_slack_ns,0.005265
+ctr_index-b,synth_cells,22794
+ctr_index-b,timed_endpoints,10964
+ctr_index-b,wire_length_um,383796
 ctr_pool-a,bench_heavy_conflict_lost_cycles,15
 ctr_pool-a,bench_measure_end_ns,7706
 ctr_pool-a,bench_measure_start_ns,1706

@@ -18,7 +18,19 @@ set master [[ord::get_db] findMaster $table_master]
 set table_width [microns [$master getWidth]]
 set table_height [microns [$master getHeight]]
 set outer_channel 18.0
-set block_x [snap [expr {($index_width - 2 * $table_width) / 2}] 0.054]
+# The tables stand at the same place between the M5 supply straps in both revisions.
+# Centred in revision B's narrower outline (4.320 um west of revision A's place), the
+# east pair's pin edge stood 1.26 um from a strap pair and its stacks, where revision A
+# has 2.13 um; revision B's router then ended with 185 violations, most of them between
+# that edge and the pair, at the lowest read-data pins (revision B, run 2). Revision B
+# therefore moves the block by whole strap pitches from revision A's centred place,
+# as many as come nearest its own centre.
+source flow/partition_grid.tcl
+set full_width [expr {$index_width + [dict get $revision_cut $::env(REV)]}]
+set full_block_x [snap [expr {($full_width - 2 * $table_width) / 2}] 0.054]
+set pitches [expr {round(($full_width - $index_width) / 2.0 / $strap_pitch)}]
+set block_x [format %.3f [expr {$full_block_x - $pitches * $strap_pitch}]]
+puts "table block at x $block_x ($pitches strap pitches west of revision A's centred place)"
 set north_y [snap [expr {$index_height - $outer_channel - $table_height}] 0.270]
 set south_y [snap $outer_channel 0.270]
 
@@ -59,7 +71,6 @@ cut_rows_around $row_keepouts 1.0
 # table ports in the middle of that edge. Clock, reset and scan pins are on the north
 # edge, on M5 clear of the straps.
 source flow/pipe_pins.tcl
-source flow/partition_grid.tcl
 # The top's outline is read in an interpreter of its own, so that its names stay apart
 # from the index's.
 set outline [interp create]
