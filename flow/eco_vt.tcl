@@ -397,6 +397,39 @@ puts [format "threshold swaps: %d for port skew, %d faster, %d on gate and regis
   $swaps_skew $swaps_up $swaps_gate $swaps_down [slvt_share]]
 report_stage_timing "after the ECO"
 
+# Detailed routing after some nets lost their wires
+# On a routed database the router can stop with DRT-1231, a pin without an access point,
+# on a net that kept its wires (revision B's top, run 1: the scan enable pin of a skid
+# register). That net then loses its wires too, and the router runs again, up to three
+# times; any other error stops the stage.
+proc detailed_route_again {drc_report} {
+  set block [ord::get_db_block]
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 20 -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {![string match "*DRT-1231*" $message] || [llength $pins] == 0 || $attempt == 3} {
+      error $message
+    }
+    foreach {whole name} $pins {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "DRT-1231 names pin $name, whose instance the database lacks"
+      }
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      puts "DRT-1231 at $name: net [$net getName] loses its wires, and the router runs again"
+    }
+  }
+}
+
 # Router violations left by the route stage
 # Detailed routing stops after 20 iterations, and a level's corner can end there with a few
 # markers; the index's u_pipe1 table corner ended with 4 shorts once its supply pins changed.
@@ -439,7 +472,7 @@ proc reroute_marked_nets {} {
     }
   }
   puts "router violations after the route stage: $markers; rerouting [llength $names] nets: $names"
-  detailed_route -output_drc $::env(BUILD)/reports/6_eco_drc.rpt -droute_end_iter 20 -verbose 1
+  detailed_route_again $::env(BUILD)/reports/6_eco_drc.rpt
   check_antennas -report_file $::env(BUILD)/reports/6_eco_antennas.rpt
   global_connect
   puts "router violations after the ECO's reroute: [drt::detailed_route_num_drvs]"
@@ -613,7 +646,7 @@ proc repair_by_buffers {slew_margin slew_master hold_margin hold_master setup_ro
     }
   }
   global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/6_eco_congestion.rpt
-  detailed_route -output_drc $::env(BUILD)/reports/6_eco_buffers_drc.rpt -droute_end_iter 20 -verbose 1
+  detailed_route_again $::env(BUILD)/reports/6_eco_buffers_drc.rpt
   check_antennas -report_file $::env(BUILD)/reports/6_eco_buffers_antennas.rpt
   global_connect
   puts "router violations after the buffers: [drt::detailed_route_num_drvs]"

@@ -710,3 +710,23 @@ this folder, each named after its subject.
      - 0
      - 4,426
      - ``top_hold_buffers.rst``
+   * - ``ctr_pool-a``, run 15 rebuilt by ``make`` from its floorplan
+     - ``9c8ceca`` (ECO stage ``da9b3e6``)
+     - detailed route, ECO
+     - +13.2 (-18.6 after global-route repair)
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 4,428
+     - ``top_hold_buffers.rst``
+   * - ``ctr_index-b``, run 3 (tables on revision A's strap phase, ECO buffers)
+     - ``da9b3e6``
+     - detailed route, ECO, sign-off
+     - +5.3 (+4.9 after global-route repair)
+     - 0
+     - +3.1 (-5.7 after global-route repair)
+     - 0
+     - 0
+     - 3,419
+     - ``index_route.rst``

@@ -608,3 +608,74 @@ skew (51.3 to 39.3 ps) and left setup at +12.2 ps; its hold report's worst path
 is from the ``rst_n`` port into ``rst_logic_n`` (-10.8 ps). Utilization is 46.8%
 (plan: 48%). The run has a GDS and views, but its sign-off command was not run,
 and the revision B top was not built.
+
+Revision B, run 3: tables on revision A's strap phase, buffers in the ECO
+-------------------------------------------------------------------------
+
+Cause of run 2's router violations. The index's M5 supply straps stand at the
+same x in both revisions (a pair every 5.184 um, one at x 90.660 to 90.972 um).
+Centred in revision B's outline, the table block moved 4.320 um west, so the
+east tables' pin edge stood at x 89.396 um, 1.26 um west of that pair and its
+stacks; in revision A it stands 2.13 um from the next pair. 143 of run 2's 185
+markers lay between that edge and the pair (x 89 to 91 um), 111 of them at
+y 121 to 122 um, at the lowest read-data pins of ``u_pipe1``'s table, where the
+read data turns south into the middle channel. A count of the routed wires at
+that corner found the same mix in both revisions (131 and 133 read-data nets,
+15 and 20 write-data buffers' nets, 16 and 15 long-wire buffers' nets), so the
+crowding came from the strap beside the pins, not from more traffic.
+
+Run 3 (``da9b3e6``, 8 threads) moves the table block by whole strap pitches
+from revision A's centred place, as many as come nearest the narrower outline's
+centre: one pitch, to x 22.032 um, so both pin edges keep revision A's distances
+to the straps (2.13 um east, 3.64 um west). Revision A's floorplan database
+comes out byte-identical. The ECO stage of revision B's index also buffers the
+pins that the threshold swaps cannot mend (``ECO_BUFFER_RUNS`` in the Makefile,
+``flow/eco_vt.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 2
+     - Run 3
+   * - Placement, setup (ps) and estimate overflow
+     - not recorded
+     - +6.5, 65
+   * - After the tree and repair (setup / hold, ps)
+     - +15.0 / -19.5
+     - +2.3 / -23.6
+   * - After global-route repair (ps)
+     - +1.3 / -31.9
+     - +4.9 / -5.7
+   * - Detailed-route violations
+     - 185 after 20 iterations
+     - 0 after 17 iterations (41 min)
+   * - Threshold ECO, extracted wires (ps)
+     - +12.2 / -10.8
+     - +8.7 / -3.3 (4 cells one flavour slower)
+   * - ECO buffers (ps)
+     - none
+     - +9.2 / +3.1, 0 router violations
+   * - Utilization
+     - 46.8%
+     - 46.7%
+
+The first sign-off run of run 3, before the ECO buffers, failed data slew only:
+``u_pipe0_write_buffer_60/A`` 408.8 ps and ``u_pipe0_write_buffer_41/A``
+327.5 ps at SS against 320 ps, with hold at +0.06 ps. Repair buffer ``wire4834``
+in the middle channel (79, 109 um) drives the first of them 100 um away, at the
+north-west table (16, 145 um), and the route stage's repairs on global-route
+wires had left the net whole; the ECO stage's own extraction read the same
+408.8 ps. Hold's worst path on the ECO's wires was ``rst_n`` into
+``rst_logic_n`` (-3.3 ps), whose register hangs late on its leaf and whose
+cells were already in the slowest flavour. The ECO buffers gave each slew pin
+a ``BUFx6f`` half-way from its driver (41.5 and 38.2 ps after) and the reset
+register an ``HB1xp67`` at its D pin (+26.5 ps after).
+
+``signoff run signoff/ctr_index.toml -D rev=b --record`` on run 3 ended
+**SIGNOFF PASS** with 27 checks passed: setup +5.3 ps (``pipe1_meta[28]``),
+hold +3.1 ps at FF (a scan path in ``u_pipe1``), port-register skew 31.2 ps,
+clock slew 54.2 ps at TT, worst data slew 301.8 ps, IR drop 0.248% (VDD) and
+0.286% (VSS), die 20,865 um², cell area 3,418.6 um², wire 383,800 um, power
+24.3 mW. The router check, DRC and LVS pass.
+``ctr_index-b_final.png`` is run 3's final layout before fill.

@@ -136,3 +136,46 @@ passed, none open and 1 failed:
 The sign-off command passes on every level of revision A. The one failure is
 the project's own budget for the spine (``top_clock_tree.rst``, runs 14 and
 14b).
+
+``make signoff`` on the top's run 15
+------------------------------------
+
+``make THREADS=8 signoff SIGNOFF_ARGS="-j 6 --record"`` ran as a whole on
+``da9b3e6``, after ``make`` had rebuilt the top's run 15 from its floorplan
+(``runs/top_hold_buffers.rst``). The index's floorplan script had changed for
+revision B, and every stage of a level reads its level's files, so the build step
+rebuilt index revision A from its floorplan (55 minutes): its floorplan database
+came out byte-identical, and so did its final database, whose stamp left the
+views and the top as they were. ``scripts/signoff.sh a`` then ran
+every step in about 66 minutes, beside revision B's layout runs, and ended with
+14 steps passed and 1 failed; ``--record`` wrote every level's figures again,
+and they equal the recorded ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff_bank``
+     - SIGNOFF PASS, 27 checks (6 min): setup +49.0 ps, hold +2.0 ps
+   * - ``signoff_index``
+     - SIGNOFF PASS, 27 checks (9 min): setup +2.8 ps, hold +4.8 ps
+   * - ``signoff_top``
+     - SIGNOFF PASS, 29 checks (36 min): setup +13.2 ps, hold +7.0 ps
+   * - ``flat_timing`` and its bad input
+     - pass, 25 of 25 items
+   * - ``ir_sum`` and its bad input
+     - pass
+   * - ``floorplan_bank``, ``floorplan_index``
+     - pass
+   * - ``floorplan_top``
+     - fails the outline (1.518 to 1 against 1.9 to 2.1) and the spine segment
+       between ``u_bank0`` and the index (60.2% against 60%), the two rows of
+       ``signoff/pending``
+   * - Scan shift on the three final netlists
+     - pass
+   * - ``latency``, ``xprop``
+     - pass
+
+This is the first ``make signoff`` of revision A in which every level's sign-off
+command passes; the build folder was not empty, so it is not the release run.

@@ -117,3 +117,10 @@ the hold buffers that were not needed; the setup gain at global route was not tr
 further. The index-to-merge class is
 untouched; it needs the lane registers' latency in the tree stage's partition delay
 step.
+
+``make THREADS=8 ctr_pool-a-finish`` at ``9c8ceca`` (its ECO stage with the script of
+``da9b3e6``, whose buffer step the top does not take) rebuilt run 15 from its floorplan
+in 92 minutes, with index run 12 and bank views: the routed, ECO and final databases,
+the DEF and the netlist are byte-identical to the scratch folder's run 15; the GDS
+differs, as each streaming writes its own time stamp. Setup +13.2 ps and hold +7.0 ps
+after the ECO, 426,702 um of wire, no router violations.
