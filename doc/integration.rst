@@ -10,7 +10,9 @@ on M9, two clocks and two resets. Revision B is the same block with the east
 Interface, and the reasons behind the floorplan, the budgets and the grid in
 the Plan.
 
-Revision A is signed off on the outline below (top run 14). Its aspect of
+Revision A is signed off on the outline below (top run 15, which is run 14's
+layout flow with the scan chains stitched again by clock leaf; the figures below
+name the run that gave them). Its aspect of
 1.52 to 1 misses the specification's 1.9 to 2.1; an outline of 1.9 to 1 was
 tried and not adopted, and the run records give the trials.
 
@@ -262,13 +264,27 @@ Revision B's sign-off compares its final layout with revision A's and fails if
 any pin's shape, edge or order differs. The outline is not compared, because
 the dies differ in width. Revision A's sign-off makes no such comparison.
 
-Revision B's index was last routed in its run 2, with 185 router violations
-and its sign-off not run, and revision B's top has not been built.
+Inside the index, the profile tables stand one M5 strap pitch (5.184 um) west of
+the narrower outline's centre, so that they keep revision A's place between the
+index's supply straps; centred, the east tables' read-data pins stood 1.26 um from
+a strap pair, and the router could not finish there. Revision B's index (run 3)
+is signed off: setup +5.3 ps, hold +3.1 ps, port-register skew 31.2 ps against
+50 ps, clock slew 54.2 ps at TT, IR drop 0.25% (VDD) and 0.29% (VSS),
+utilization 46.7%. Its ports have revision A's budgets, and its timing views
+are its own.
+
+Revision B's top (run 1) passes every check of its sign-off but the router
+check, which fails on 4 M2 spacing markers of 13 nm between top wires and
+``u_bank1``'s west edge; it is not signed off. Its figures: setup +9.97 ps, hold
++8.5 ps, clock slew 32.8 ps at TT, static IR drop 1.06% (VDD) and 0.96% (VSS),
+added at the partitions up to 1.68%, and its pins equal revision A's in shape,
+edge and order.
 
 What was not checked
 --------------------
 
-- Revision B has no measured figures of its own.
+- Revision B's top is not signed off (4 router markers), and no hand-off of
+  revision B was built.
 - ``make handoff`` writes the block's abstract, timing models, netlist,
   parasitics and constraints, but no timing run spans the chip and the block.
   The chip's timing at the block rests on the budgets and assumptions above.

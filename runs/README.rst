@@ -730,3 +730,13 @@ this folder, each named after its subject.
      - 0
      - 3,419
      - ``index_route.rst``
+   * - ``ctr_pool-b``, run 1
+     - ``da9b3e6``, ECO stage ``7f2bda7``
+     - detailed route, ECO, sign-off
+     - +9.97 (+15.9 after global-route repair)
+     - 0
+     - +8.5
+     - 0
+     - 4 (after the ECO's reroute)
+     - 4,416
+     - ``top_revision_b.rst``

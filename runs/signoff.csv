@@ -68,3 +68,22 @@ ctr_pool-a,sustained_throughput_pct,100
 ctr_pool-a,synth_cells,21327
 ctr_pool-a,timed_endpoints,22872
 ctr_pool-a,wire_length_um,426703
+ctr_pool-b,bench_heavy_conflict_lost_cycles,15
+ctr_pool-b,bench_measure_end_ns,7706
+ctr_pool-b,bench_measure_start_ns,1706
+ctr_pool-b,bench_peak_updates_per_cycle,16
+ctr_pool-b,bench_updates_per_kcycle,16000
+ctr_pool-b,cell_area_um2,4415.73
+ctr_pool-b,core_area_um2,64640
+ctr_pool-b,die_area_um2,64807.1
+ctr_pool-b,excepted_endpoints,832
+ctr_pool-b,exceptions,18
+ctr_pool-b,hold_slack_ns,0.008525
+ctr_pool-b,max_delays_ns,1
+ctr_pool-b,period_ns,1
+ctr_pool-b,power_mw,257.439
+ctr_pool-b,setup_slack_ns,0.009965
+ctr_pool-b,sustained_throughput_pct,100
+ctr_pool-b,synth_cells,21327
+ctr_pool-b,timed_endpoints,22872
+ctr_pool-b,wire_length_um,425289

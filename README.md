@@ -11,6 +11,8 @@ the top `ctr_pool`, one `ctr_index` partition and four copies of `ctr_bank`.
 
 ![Routed top, revision A (run 15): the index on the west, four banks, the top's logic in the channels and the edge strips](runs/ctr_pool-a_final.png)
 
+![Routed top, revision B (run 1): 8.640 um narrower, with the same pins](runs/ctr_pool-b_final.png)
+
 The specification is in `doc/plan.rst` (design, pipeline, credit loops, resets,
 floorplan and sizes), `doc/interface.rst` (ports and registers) and
 `doc/design_review.rst` (review findings and what covers each). `doc/integration.rst` gives
@@ -18,108 +20,83 @@ the chip integrator the outline, pins, clocks, port budgets and power.
 
 ## Status
 
-**RTL frozen; revision A signed off at every level, on an outline of 1.52 to 1 that misses
-the specification's 1.9 to 2.1 (listed in `signoff/pending`).** The RTL is frozen at commit `e10dcce` (the index's input
-registers on the free clock were its last change). Later RTL changes need a reason from
-a report, a review or a failing test. The head was changed after the freeze (`b8b5f28`, `b6ee801`) for the top's setup miss at
-sign-off and changed back, since neither version placed better (`runs/top_clock_tree.rst`,
-runs 3 and 4). The outline that the utilization targets give is
-319.680 x 209.520 um (66,979 um²), derived in `doc/plan.rst`, section "Outline at RTL
+**RTL frozen. Revision A is signed off at every level, in one `make signoff` run, on an
+outline of 1.52 to 1 that misses the specification's 1.9 to 2.1. Revision B's index is
+signed off; revision B's top passes every sign-off check but one, the router check, on 4 markers at a bank edge. No release run yet.** The misses are listed
+in `signoff/pending`.
+
+The RTL is frozen at commit `e10dcce` (the index's input registers on the free clock were
+its last change). Later RTL changes need a reason from a report, a review or a failing
+test. The head was changed after the freeze (`b8b5f28`, `b6ee801`) for the top's setup
+miss at sign-off and changed back, since neither version placed better
+(`runs/top_clock_tree.rst`, runs 3 and 4). The outline that the utilization targets give
+is 319.680 x 209.520 um (66,979 um²), derived in `doc/plan.rst`, section "Outline at RTL
 freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
 
-- An outline of 1.9 to 1 was derived from the first pass's final cell areas (banks
-  95.040 x 79.920 um, index 134.784 x 170.640 um, die 349.056 x 183.600 um, 64,087 um²)
-  and tried at placement with the routing estimate (`runs/outline_trials.rst`). The index
-  placed without overflow once its fetch return was selected per table column and its
-  outer channels narrowed (886 overflow before), and the bank without overflow. The top
-  did not: three placements with the head and its sequencer at the west end of the row
-  channel missed, the best at -151.4 ps after legalization with 34,975 overflow (run 14:
-  -30.6 ps and a few hundred), and a fourth outline with lower banks and taller strips
-  (361.152 x 183.600 um) read -157.2 ps with 18,949 overflow. The outline was not adopted and the design stays
-  on run 14's; the RTL change and the index's channels stay out of it.
-- The top's pins are placed from a committed pin map (`flow/ctr_pool/pin_map.csv`, written
-  by `scripts/pin_map.tcl`), which the index's pipeline pins follow too. Top run 14's
-  pins match it; the flow with it was run to the floorplan only (`f188a8b`).
-- The floorplan check now also reads the die's outline, the SLVT share of every level and
-  of the whole block, and every top pin against the pin map. On run 14's final layouts:
-  SLVT 13.1% (bank), 12.7% (index), 12.4% (top) and 12.8% for the block; outline 1.518 to 1
-  (fails).
-- `make handoff REV=a` builds the hand-off views of revision A from the signed-off
-  databases (`runs/handoff.rst`). Revision B's top is signed off with
-  `signoff/b/ctr_pool.toml`, which holds its pins and pin order to revision A's final top.
-- Run 14's 2,637 hold buffers were traced (`runs/top_hold_buffers.rst`): 1,452 feed scan
-  inputs between registers of different clock-gate leaves, and 123 sit between the
-  index's lane outputs and the merge registers. The top's tree stage now stitches its
-  chains again by clock leaf (`b0a7430`). Run 15, run 14 rebuilt with it in a scratch
-  folder, needed 594 and 615 hold buffers at the tree and route stages (run 14: 718 and
-  1,919) and passed its route gate at -18.6/+12.0 ps (run 14: -22.9/+12.0).
-- The bank rebuilt on the current flow gave a final database byte-identical to the
-  signed-off one (`b783d89`).
+Revision A:
 
-- The partitions' supply pins now lie at the top's drop points, and the top's M8 straps
-  drop onto them every 4.914 um (`runs/ir_drop.rst`), for the static IR drop.
-- `ctr_bank` is routed, streamed to GDS and **signed off** with those pins: `signoff run
-  signoff/ctr_bank.toml` ended SIGNOFF PASS with 27 checks (`b783d89`, kept by
-  `e4080f7`): setup +49.0 ps, hold +2.0 ps, IR drop 0.65% (VDD) and 0.53% (VSS) fed at
-  the new pins.
-- `ctr_index-a` is routed, streamed to GDS and **signed off**: `signoff run
-  signoff/ctr_index.toml` ended SIGNOFF PASS with 27 checks on run 13, which is run 12's
-  layout with the new pins (`runs/ir_drop.rst`, `runs/index_route.rst`): setup +2.8 ps,
-  hold +4.8 ps, port-register skew 39.7 ps, clock slew 38.7 ps at TT, IR drop 0.21% and
-  0.30%.
-- `ctr_pool-a` run 15 is the signed-off top: run 14's flow with the tree stage's scan
-  restitch by clock leaf (`b0a7430`), built from its floorplan in a scratch folder by
-  running each stage's script with the Makefile's settings, on views written from the
-  signed-off partition databases (`runs/top_hold_buffers.rst`). It routed with no router
-  violations, and `signoff run signoff/ctr_pool.toml` ended **SIGNOFF PASS** with 28 checks (the lock check does not
-  apply outside the checkout; it passes here). Setup
-  +13.2 ps, hold +7.0 ps, clock slew 36.7 ps at TT, static IR drop 1.27% (VDD) and 0.93% (VSS). It holds 1,212 hold
-  buffers against run 14's 2,637, and 426,702 um of wire against 494,052 um. Because it
-  was not built by `make`, `build/ctr_pool-a` still holds run 14, and `make` rebuilds the
-  top from its floorplan. The project's checks ran on it one at a time, not through
-  `make signoff`: flat timing passes (+10.81 ps, hold +4.27 ps), the summed IR drop passes
-  (worst 1.87%), scan shift passes, and the floorplan check fails the outline (1.518 to 1)
-  and the spine segment beside bank 0 (60.2%).
-- `ctr_pool-a` run 14 is routed with no router violations, streamed to GDS and **signed
-  off**: `signoff run signoff/ctr_pool.toml` ended SIGNOFF PASS with 29 checks
-  (`runs/top_clock_tree.rst`, run 14). Setup +0.32 ps, hold +10.38 ps, clock slew 38.0 ps
-  at TT (run 13: 74.0 ps at one register that the clock-gate split had left 54 um from its
-  leaf buffer), static IR drop 1.30% (VDD) and 0.98% (VSS) against 2.2%. Its tree stage
-  splits each clock gate into copies beside its registers and gives far registers of a
-  leaf buffers of their own; its threshold ECO closes the last setup miss on clock paths
-  and flop flavours.
-- `make signoff` ran as a whole on run 14 (`runs/make_signoff.rst`): the three levels'
-  sign-off runs pass, and of the project's checks only the floorplan check of the top
-  fails, on the spine's budget (62.7% against 60%; the gate copies and their trees add
-  clock cells there). Flat timing passes (+0.32 ps, hold +4.01 ps), the summed IR drop
-  passes at every partition (worst 1.87% on VDD at bank 1 against 3%), scan shift passes
-  on all three levels (15,248 flops in the top's 13 chains), and latency and xprop pass.
-  The command ended with 14 steps passed and 1 failed, in 66 minutes.
-- `ctr_index-b` (revision B) is routed and streamed to GDS in its run 2
-  (`runs/index_route.rst`), with 185 router violations at the tables' read-data pins and
-  hold at -25.7 ps in its ECO stage; its sign-off command was not run. The revision B top
-  is not built.
+- `make THREADS=8 signoff SIGNOFF_ARGS="-j 6 --record"` on `da9b3e6`
+  (`runs/make_signoff.rst`): SIGNOFF PASS on the bank (27 checks), index revision A (27)
+  and the top's run 15 (29), and every project check passes except the top's floorplan
+  check, which fails the outline and the spine segment (60.2% against 60%). The build
+  folder was not empty, so this is not the release run.
+- Top run 15 is run 14's flow with the tree stage's scan restitch by clock leaf
+  (`b0a7430`). `make` rebuilt it from its floorplan, byte-identical to the scratch
+  folder's run 15 (`runs/top_hold_buffers.rst`): setup +13.2 ps, hold +7.0 ps, clock slew
+  36.7 ps at TT, static IR drop 1.27% (VDD) and 0.93% (VSS), 1,212 hold buffers (run 14:
+  2,637), 426,702 um of wire, no router violations. Flat timing passes (+10.81 ps, hold
+  +4.27 ps) and the summed IR drop passes (worst 1.87%).
+- The bank (`b783d89`) and index run 13 are the signed-off partitions: bank setup
+  +49.0 ps, hold +2.0 ps, IR drop 0.65% and 0.53%; index setup +2.8 ps, hold +4.8 ps,
+  port-register skew 39.7 ps, clock slew 38.7 ps at TT, IR drop 0.21% and 0.30%. `make`
+  rebuilt both on the current flow with byte-identical final databases.
+- An outline of 1.9 to 1 was derived and tried at placement and not adopted
+  (`runs/outline_trials.rst`): the best of three top placements read -151.4 ps after
+  legalization with 34,975 routing-estimate overflow (run 14: -30.6 ps and a few
+  hundred), and a fourth outline (361.152 x 183.600 um) -157.2 ps with 18,949. The design
+  stays on run 14's outline.
 
-The sign-off command has no open item on revision A. `signoff/pending` lists the project's
-two misses: the outline's aspect and the spine's budget, both from the top's floorplan
-check. Each figure below names the run
-that gave it; the run table in `runs/README.rst` gives the commit of each run.
+Revision B (the east 8.640 um given up; `doc/integration.rst`, section "Revision B"):
+
+- Index revision B run 3 (`da9b3e6`, `runs/index_route.rst`) is **signed off**: SIGNOFF
+  PASS with 27 checks, setup +5.3 ps, hold +3.1 ps, port-register skew 31.2 ps, clock
+  slew 54.2 ps at TT, IR drop 0.25% and 0.29%, utilization 46.7% (plan: at most 48%). Run
+  2's 185 router violations came from an M5 strap pair 1.26 um from the east tables'
+  read-data pins; the tables now keep revision A's place between the straps (one strap
+  pitch west of the centre), and run 3 routed with none. Its ECO stage also buffers the
+  last two data-slew pins (408.8 and 327.5 ps before) and one hold endpoint.
+- Top revision B run 1 (`da9b3e6`, its ECO stage `7f2bda7`; `runs/top_revision_b.rst`): global-route
+  repair ended at +15.9/+12.0 ps, and detailed routing left 5 M2 spacing markers at the
+  banks' west edges, 4 of them still there after the ECO stage routed their nets again.
+  `signoff run signoff/b/ctr_pool.toml -D rev=b` ended SIGNOFF FAIL with 29 checks passed
+  and only `routing` failed, on those 4 markers (listed in `signoff/pending`): setup
+  +9.97 ps, hold +8.5 ps, clock slew 32.8 ps at TT, IR drop 1.06% and 0.96%, DRC in the
+  checked windows and LVS pass, and `frozen` holds every pin to revision A's final top.
+  The project's checks ran one at a time: flat timing (+9.97 ps, hold +3.10 ps), the
+  summed IR drop (worst 1.68%), scan shift and the index's floorplan check pass; the
+  top's floorplan check fails the spine segment (60.0% as printed, over 60%). `make
+  signoff REV=b` was not run as one command.
+- The bank is the same routed database in both revisions (final database sha256
+  `713a852b...`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | bank +49.0 ps (`b783d89`), index +2.8 ps (run 13), top +13.2 ps (run 15; run 14 +0.32 ps) at sign-off; flat +10.81 ps (top run 15) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| Hold at FF, 8 ps uncertainty | no negative slack | bank +2.0 ps (`b783d89`), index +4.8 ps (run 13), top +7.0 ps (run 15; run 14 +10.38 ps) at sign-off; flat +4.27 ps, inside the banks (top run 15) | same, `scripts/flat_timing/run.sh` |
+| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | A: bank +49.0 ps (`b783d89`), index +2.8 ps (run 13), top +13.2 ps (run 15); flat +10.81 ps. B: index +5.3 ps (run 3), top +9.97 ps (run 1); flat +9.97 ps | `runs/make_signoff.rst`, `runs/index_route.rst`, `runs/top_revision_b.rst` |
+| Hold at FF, 8 ps uncertainty | no negative slack | A: bank +2.0 ps, index +4.8 ps, top +7.0 ps (run 15); flat +4.27 ps, inside the banks. B: index +3.1 ps (run 3), top +8.5 ps (run 1); flat +3.10 ps | same, `scripts/flat_timing/run.sh` |
 | Sustained rate | at least 99% of the peak | 100% (16,000 updates per 1,000 cycles, peak 16 per cycle) | bench `test=workload`, `runs/bench_first_pass.rst` |
 | Latency, accepted to counter written | at most 11 cycles without contention | 10 from an empty queue and after a repaid conflict; 11 for the group that waited on a read-and-clear | `scripts/latency/run.sh` |
-| Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1% and index 43.3% (run 12; run 13 is its layout) at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
-| Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine segment between bank 0 and the index holds 60.2% of cell area (top run 15, open; run 14 62.7%) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
-| Outline | 1.9 to 2.1 wide to tall, at most 67,000 um² | 317.952 x 209.520 um, 1.518 to 1, 66,617 um² (top run 14, **miss**); 349.056 x 183.600 um (1.901 to 1) tried and not adopted, best top placement -151.4 ps and 34,975 overflow | `runs/outline_trials.rst`, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 35% of cells, each level and the whole block | bank 13.1% (`b783d89`), index 12.7% (run 13), top 13.0% (run 15), block 13.0%, on the final layouts | `scripts/check_floorplan.tcl` |
-| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | fed at the top's drop points: bank 0.65% (`b783d89`), index 0.30% (run 13), top 1.27% on VDD and 0.93% on VSS (run 15; run 14 1.30% and 0.98%) at sign-off; added at the partitions up to 1.87% (top run 15) | `runs/ir_drop.rst`, `runs/bank_backend.rst`, `scripts/ir_sum/run.sh` |
-| Clock slew | 60 ps at TT | bank 49.5 ps (`b783d89`), index 38.7 ps (run 13); top 36.7 ps (run 15; run 14 38.0 ps); index port-register skew 39.7 ps against 50 ps (run 13) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| DRC and LVS | clean | bank clean (`b783d89`); index clean in the checked windows with no router violations (run 13); top clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations (run 14) | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1%, index 43.3% (run 13), index B 46.7% (run 3) at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
+| Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine segment between bank 0 and the index holds 60.2% of cell area (A, top run 15, **miss**), 60.0% as printed, over 60% (top run 1, **miss**) (B) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
+| Outline | 1.9 to 2.1 wide to tall, at most 67,000 um² | A 317.952 x 209.520 um, 1.518 to 1, 66,617 um²; B 309.312 x 209.520 um, 1.476 to 1, 64,807 um² (**miss**); 349.056 x 183.600 um (1.901 to 1) tried and not adopted | `runs/outline_trials.rst`, `scripts/check_floorplan.tcl` |
+| SLVT share | at most 35% of cells, each level and the whole block | A: bank 13.1%, index 12.7%, top 13.0%, block 13.0%; B: index 13.1% (run 3), top 13.1%, block 13.1% (top run 1) | `scripts/check_floorplan.tcl` |
+| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | A: bank 0.65%, index 0.30%, top 1.27% (VDD) and 0.93% (VSS) (run 15); added at the partitions up to 1.87%. B: index 0.29% (run 3), top 1.06% and 0.96% (run 1); added up to 1.68% | `runs/ir_drop.rst`, `scripts/ir_sum/run.sh` |
+| Clock slew | 60 ps at TT | A: bank 49.5 ps, index 38.7 ps, top 36.7 ps (run 15); B: index 54.2 ps (run 3), top 32.8 ps (run 1); port-register skew of the index 39.7 ps (A) and 31.2 ps (B) against 50 ps | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+| DRC and LVS | clean | every signed-off level: clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations; top revision B run 1: DRC and LVS pass, 4 router markers (**miss**) | the run records |
 | Bench coverage and mutants (top) | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.6% branches, 90% and 95% | `runs/bench_first_pass.rst` |
 | Cells | about 111,000 placed | bank 11,930 routed (x 4, `b783d89`), index 27,964 routed (run 13), top 30,301 routed (run 14): 105,985 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
+
+Each figure names the run that gave it; the run table in `runs/README.rst` gives the
+commit of each run.
 
 ## Building
 
