@@ -283,8 +283,8 @@ edge and order.
 What was not checked
 --------------------
 
-- Revision B's top is not signed off (4 router markers), and no hand-off of
-  revision B was built.
+- Revision B's top is not signed off (4 router markers). Its hand-off was built
+  from that layout, and no timing run read it.
 - ``make handoff`` writes the block's abstract, timing models, netlist,
   parasitics and constraints, but no timing run spans the chip and the block.
   The chip's timing at the block rests on the budgets and assumptions above.

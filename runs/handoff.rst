@@ -39,5 +39,15 @@ SPEF, a missing SDC, an extra file, a partition GDS of another revision inside t
 and a missing database (``make handoff REV=b`` stops at once, since revision B's top
 is not built).
 
-Not checked: the hand-off of revision B, and any timing run that joins the hand-off
-views with a chip.
+Not checked: any timing run that joins the hand-off views with a chip.
+
+Revision B
+----------
+
+``make THREADS=4 handoff REV=b`` on ``6244cb0`` (working tree clean) built the
+hand-off of revision B from an empty hand-off folder in 11 minutes: the 27 files
+of revision A's list, from top revision B run 1 (not signed off: 4 router
+markers, ``runs/top_revision_b.rst``), the bank of ``b783d89`` (final database
+sha256 ``713a852b...``, the same as revision A's) and index revision B run 3.
+The hand-off of revision A was not built again on top run 15, and OpenSTA was not
+run on revision B's hand-off files.

@@ -78,6 +78,8 @@ Revision B (the east 8.640 um given up; `doc/integration.rst`, section "Revision
   signoff REV=b` was not run as one command.
 - The bank is the same routed database in both revisions (final database sha256
   `713a852b...`).
+- `make handoff REV=b` built revision B's 27 hand-off files from those layouts
+  (`runs/handoff.rst`); revision A's hand-off is from run 14 and was not rebuilt on run 15.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
