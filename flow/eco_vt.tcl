@@ -430,11 +430,88 @@ proc detailed_route_again {drc_report} {
   }
 }
 
+# Edge guards beside a partition or macro
+# Revision B's top (run 1) ended the route stage and a reroute of the marked nets with M2
+# spacing markers of 13 nm between top nets and u_bank1's west edge (x 221.184 um). Each was
+# the M2 enclosure of a VIA23 on the last M3 track before that edge (x 221.157 um): an M3 wire
+# there keeps its 18 nm from the bank's M3 obstruction, but a via's M2 enclosure reaches
+# 221.171 um, 13 nm from the bank's M2 obstruction. The router took that track when the column
+# channel's other tracks were full and left the markers after 20 iterations, both times. For
+# each partition or macro that a marker names, a routing obstruction one pitch wide covers the
+# nearest tracks of the layer above the marked layer along the partition's two edges across
+# that layer's direction (M3: west and east), and every net with a wire or via on that layer
+# inside it loses its wires, so the router routes them on other tracks.
+proc guard_partition_edges {insts layers} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set strips {}
+  foreach inst $insts layer $layers {
+    set above [$tech findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    set pitch [$above getPitch]
+    set box [$inst getBBox]
+    if {[$above getDirection] eq "VERTICAL"} {
+      set edges [list [list [expr {[$box xMin] - $pitch}] [$box yMin] [$box xMin] [$box yMax]] \
+        [list [$box xMax] [$box yMin] [expr {[$box xMax] + $pitch}] [$box yMax]]]
+    } else {
+      set edges [list [list [$box xMin] [expr {[$box yMin] - $pitch}] [$box xMax] [$box yMin]] \
+        [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $pitch}]]]
+    }
+    foreach edge $edges {
+      lassign $edge x1 y1 x2 y2
+      odb::dbObstruction_create $block $above $x1 $y1 $x2 $y2
+      lappend strips [list $above $x1 $y1 $x2 $y2]
+      puts [format "edge guard on %s beside %s: %.3f %.3f %.3f %.3f um" [$above getName] \
+        [$inst getName] [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [expr {$x2 / 1000.0}] \
+        [expr {$y2 / 1000.0}]]
+    }
+  }
+  if {[llength $strips] == 0} {
+    return {}
+  }
+  # Nets with a shape on a guarded layer inside a guard
+  set names {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set hit 0
+    while {!$hit && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          set shape_layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set shape_layers [list [$shape getTechLayer]]
+        }
+        foreach strip $strips {
+          lassign $strip layer x1 y1 x2 y2
+          if {[lsearch -exact $shape_layers $layer] >= 0 && [$shape xMax] > $x1 && \
+              [$shape xMin] < $x2 && [$shape yMax] > $y1 && [$shape yMin] < $y2} {
+            set hit 1
+            break
+          }
+        }
+      }
+    }
+    if {$hit} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
 # Router violations left by the route stage
 # Detailed routing stops after 20 iterations, and a level's corner can end there with a few
 # markers; the index's u_pipe1 table corner ended with 4 shorts once its supply pins changed.
 # The nets in the route stage's final markers lose their wires, and the router routes them
-# again around the rest, which it keeps.
+# again around the rest, which it keeps. Where a marker lies between a net and a partition,
+# the partition's edges get guards first (above).
 proc reroute_marked_nets {} {
   set report $::env(BUILD)/reports/6_route_drc.rpt
   if {![file exists $report]} {
@@ -443,12 +520,37 @@ proc reroute_marked_nets {} {
   set file [open $report]
   set text [read $file]
   close $file
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
   set names {}
   foreach {whole sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
     # Split, not a list: net names keep their escaped brackets.
     foreach source [split [string trim $sources]] {
       if {[regexp {^net:(.*)$} $source -> name]} {
         lappend names $name
+      }
+    }
+  }
+  # Partitions in markers, with the marked layer from the marker's box line
+  set guard_keys {}
+  set guard_insts {}
+  set guard_layers {}
+  foreach {whole sources layer_name} \
+      [regexp -all -inline {srcs:([^\n]*)\n[^\n]*on Layer (\S+)} $text] {
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^inst:(.*)$} $source -> name]} {
+        set inst [$block findInst $name]
+        set layer [$tech findLayer $layer_name]
+        if {$inst eq "NULL" || $layer eq "NULL"} {
+          error "router report names instance $name on layer $layer_name, which the database lacks"
+        }
+        set key "$name $layer_name"
+        if {[[$inst getMaster] isBlock] && [$layer getType] eq "ROUTING" && \
+            [lsearch -exact $guard_keys $key] < 0} {
+          lappend guard_keys $key
+          lappend guard_insts $inst
+          lappend guard_layers $layer
+        }
       }
     }
   }
@@ -461,7 +563,7 @@ proc reroute_marked_nets {} {
   if {[llength $names] == 0} {
     error "$markers router violations after the route stage, and none names a net"
   }
-  set block [ord::get_db_block]
+  set names [lsort -unique [concat $names [guard_partition_edges $guard_insts $guard_layers]]]
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
