@@ -10,44 +10,52 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
-    "top": "ctr_pool_tb",
+    "top": "ctr_bank_tb",
     "files": [
-      "rtl/ctr_sync.sv",
-      "rtl/ctr_rst_sync.sv",
-      "rtl/ctr_prof_mem.sv",
-      "rtl/ctr_index_credit.sv",
-      "rtl/ctr_index_staging.sv",
-      "rtl/ctr_index_pipe.sv",
-      "rtl/ctr_index.sv",
-      "rtl/ctr_merge.sv",
-      "rtl/ctr_skid.sv",
-      "rtl/ctr_head.sv",
-      "rtl/ctr_sched.sv",
-      "rtl/ctr_reset.sv",
-      "rtl/ctr_apb.sv",
-      "rtl/ctr_drop.sv",
-      "rtl/ctr_core_cmd.sv",
-      "rtl/ctr_pool.sv",
       "tb/macros/fakeregfile_128x64.sv",
-      "tb/macros/fakeram7_64x256.sv",
-      "model/ctr_model_pkg.sv",
-      "tb/ctr_pool_tb.sv"
+      "tb/ctr_bank_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "instance": "dut.u_bank0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=carry"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ctr_model_pkg.sv",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ctr_bank.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ctr_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -161,6 +161,18 @@ bit set runs on sub-bank 2 only), and the sweep's entry order. An extra bench
 does not count at a release, so the top bench's own figures still bind
 there.
 
+That is what the first release run found: ``signoff run --release`` on the bank
+failed ``coverage`` (86.1% of branches) and ``mutants`` (15 of 30, 13 of 20 in
+control logic), the top bench's workload run alone. The bank's own bench is
+now the design's bench in ``designs/ctr_bank.json``, with its five runs, and the
+extra bench is gone. ``--only design,bench,coverage,mutants`` gave 100% of lines
+and branches and 30 of 30 mutants (20 of 20 in control logic), and a whole run
+of the bank's sign-off with ``--record`` on the frozen bank passed (27 checks).
+The bank's bench has no workload run, so the power figure now comes from
+``test=random,seed=1``, which sends on every sub-bank wherever a credit allows:
+57.9 mW, where the top's workload gave 56.5 mW. The sweep-order and forwarding
+survivors of the second draw above are not answered yet.
+
 Index sign-off and a race in the reset runs
 -------------------------------------------
 

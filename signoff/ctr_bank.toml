@@ -47,7 +47,10 @@ what = "unread_input"
 names = ["test_mode"]
 reason = "the clock gates take their test enable from scan_en, so nothing in the partition reads test_mode; the port stays in the fixed port list"
 
-[[extra_bench]]
-top = "ctr_bank_tb"
-files = ["tb/macros/fakeregfile_128x64.sv", "tb/ctr_bank_tb.sv"]
-plusargs = ["+test=directed", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3", "+test=carry"]
+
+# The design's own bench is the bank's bench (tb/ctr_bank_tb.sv), which drives what the top
+# never does but the interface allows, and is the one that binds at a release. It has no run
+# named workload: the power figure comes from a random run, which sends on every sub-bank at
+# full rate wherever a credit allows, with read-and-clears between.
+[power]
+workload = "test=random,seed=1"
