@@ -245,6 +245,11 @@ figures below are therefore estimates. Glitch power is left out.
      - 367.6
      - top run 14
 
+The bank's figure is from the top bench's workload. Since release 1.0's first
+release run, the bank's own sign-off takes its activity from its own bench's
+random run, which sends at full rate wherever a credit allows, and reads 57.9 mW
+(``runs/release.rst``).
+
 The static drop limit is 3% per net in all, of which the top may use 2.2% and
 a partition 0.8% in its own run. Top run 14 read 1.30% on VDD and 0.98% on VSS
 from the bumps, the bank (``b783d89``) 0.65% and 0.53%, and the index (run 13)
@@ -273,18 +278,19 @@ is signed off: setup +5.3 ps, hold +3.1 ps, port-register skew 31.2 ps against
 utilization 46.7%. Its ports have revision A's budgets, and its timing views
 are its own.
 
-Revision B's top (run 1) passes every check of its sign-off but the router
-check, which fails on 4 M2 spacing markers of 13 nm between top wires and
-``u_bank1``'s west edge; it is not signed off. Its figures: setup +9.97 ps, hold
-+8.5 ps, clock slew 32.8 ps at TT, static IR drop 1.06% (VDD) and 0.96% (VSS),
-added at the partitions up to 1.68%, and its pins equal revision A's in shape,
-edge and order.
+Revision B's top run 1 failed only the router check, on 4 M2 spacing markers of
+13 nm between top wires and ``u_bank1``'s west edge. Run 2 (``runs/release.rst``)
+guards the edges of the marked banks with a one-pitch M3 obstruction in its ECO
+stage and routes the nets there again, and ended with no router violation.
+Its sign-off run at the release bars had passed every check before DRC when
+this was written (setup +9.9 ps, hold +8.5 ps); its verdict is in
+``runs/release.rst``.
 
 What was not checked
 --------------------
 
-- Revision B's top is not signed off (4 router markers). Its hand-off was built
-  from that layout, and no timing run read it.
+- Revision B's hand-off was built from top run 1, which is not signed off, and
+  was not built again from run 2; no timing run read it.
 - ``make handoff`` writes the block's abstract, timing models, netlist,
   parasitics and constraints, but no timing run spans the chip and the block.
   The chip's timing at the block rests on the budgets and assumptions above.

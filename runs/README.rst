@@ -740,3 +740,23 @@ this folder, each named after its subject.
      - 4 (after the ECO's reroute)
      - 4,416
      - ``top_revision_b.rst``
+   * - every run, release build from an empty folder (``ctr_bank``, ``ctr_index-a``, ``ctr_index-b``, ``ctr_pool-a``)
+     - ``5430de4``
+     - synthesis to final layout
+     - byte-identical final databases to the bank of ``b783d89``, index runs 13 and 3 and top run 15
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``
+   * - ``ctr_pool-b``, run 2 (ECO edge guards, release build)
+     - ``5430de4``
+     - detailed route, ECO, sign-off
+     - +9.9 (-26.8 before the ECO)
+     - 0
+     - +8.5
+     - 0
+     - 0 (5 after the route stage)
+     - 4,418
+     - ``release.rst``

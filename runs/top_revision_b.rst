@@ -86,3 +86,12 @@ revision A: 60.2%). Outline 309.312 x 209.520 um, 1.476 to 1, 64,807 um²; SLVT
 13.1% for the top and for the block.
 
 ``ctr_pool-b_final.png`` is run 1's final layout before fill.
+
+Run 2
+-----
+
+Run 2 is run 1's flow with the ECO stage's edge guards (``5430de4``), built in the
+release run's empty build folder; its route database is byte-identical to run 1's,
+and its ECO stage ended with no router violation. The record is in
+``release.rst``. Run 2's final picture is byte-identical to run 1's ``ctr_pool-b_final.png``
+at its scale.

@@ -1,0 +1,165 @@
+Release 1.0, first attempt
+==========================
+
+The release run of release 1.0 needs, in one session, a clean checkout and an
+empty build folder, ``make signoff`` for both revisions and the sign-off command
+with ``--release`` on every level of both. This record is the first attempt. It
+did not complete: what ran, what passed and what did not is below.
+
+Checkout and build
+------------------
+
+A fresh clone of ``5430de4`` (working tree clean) with ``build/`` a link to a new,
+empty folder. ``make -j3 THREADS=8 ctr_pool-a-finish ctr_pool-b-finish`` built every
+run from synthesis, three partitions and then two tops side by side on 15 cores.
+``79df7d5`` was pulled into the checkout during the top runs; it changes only the
+bank's bench configuration, its sign-off record and a run record, none of which is
+an input of a stage (the stamps did not change).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Final database (elapsed from the start at 23:41)
+     - Against the earlier build
+   * - ``ctr_bank``
+     - 0 h 56 min
+     - final database byte-identical (sha256 ``713a852b...``), so the frozen bank
+       is rebuilt exactly from committed files
+   * - ``ctr_index-a``
+     - 1 h 27 min
+     - byte-identical to run 13 (``4db9ea46...``)
+   * - ``ctr_index-b``
+     - 1 h 16 min
+     - byte-identical to run 3 (``c7d9a315...``)
+   * - ``ctr_pool-a``
+     - 3 h 12 min (detailed routing 1 h 34 min beside the other top)
+     - route, ECO and final databases byte-identical to run 15
+       (``d43cfaf7...``)
+   * - ``ctr_pool-b``
+     - about 5 h 10 min (ECO stage 71 min)
+     - route database byte-identical to run 1; this is run 2, below
+
+Top revision B, run 2
+---------------------
+
+Run 1's route stage left 5 M2 spacing markers at the banks' west edges, and its
+ECO stage's reroute left 4 (``top_revision_b.rst``). Each was the M2 enclosure of a
+VIA23 on the last M3 track before ``u_bank1``'s west edge (x 221.157 um): the M3
+wire there keeps its spacing to the bank's M3 obstruction, but the via's M2
+enclosure reaches x 221.171 um, 13 nm from the bank's M2 obstruction at 221.184 um.
+The ECO stage (``flow/eco_vt.tcl``, ``5430de4``) now guards the edges of each
+partition that a route-stage marker names: an M3 routing obstruction one pitch
+(36 nm) wide along the west and east edges of ``u_bank0`` and ``u_bank1``, and every
+net with an M3 wire or via inside a guard loses its wires with the marked nets
+(7 nets here).
+
+The router's first run stopped with DRT-1231 at the same skid register's
+scan-enable pin as in run 1; the stage took that pin's net off and ran the router
+again, which took 57.5 minutes: 815 violations after the first iteration, 736
+after the third, then 11, 4, 4 and **0** (``router violations after the ECO's
+reroute: 0``). The threshold ECO's figures on the route stage's extraction are
+those of run 1: -26.8 ps setup before, +9.9 ps after, hold +8.5 ps, SLVT 13.1%.
+
+A scratch rerun of the same ECO stage in the earlier build folder was killed by
+the kernel for memory (the machine's 47 GB, beside the release build's two index
+routes at 15.5 GB each), so run 2 in the release build is its only run.
+
+Sign-off, revision A
+--------------------
+
+``make THREADS=8 signoff REV=a SIGNOFF_ARGS="-j 6 --release"`` ran as a whole once
+top A had finished, beside top B's ECO stage (``--record`` cannot be joined with
+``--release``; the first try with both stopped at once with SIGNOFF ERROR). It
+ended with the failures below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - ``signoff_bank``
+     - SIGNOFF FAIL, 26 passed; ``coverage`` (86.1% of branches against 90%) and
+       ``mutants`` (15 of 30 against 26, 13 of 20 in control logic against 14)
+       fail. At a release only the design's own bench counts, which for the bank
+       was the top bench's workload run; the bank's own bench was an extra bench.
+   * - ``signoff_index``
+     - SIGNOFF PASS, 28 checks (12 min): setup +2.8 ps, hold +4.8 ps
+   * - ``signoff_top``
+     - SIGNOFF FAIL, 29 passed; only ``levels`` fails, because the bank's own run
+       failed. Setup +13.2 ps, hold +7.0 ps, power 257.2 mW.
+   * - ``flat_timing``, ``ir_sum`` and their bad inputs
+     - pass
+   * - ``floorplan_bank``, ``floorplan_index``
+     - pass
+   * - ``floorplan_top``
+     - fails the outline and the spine segment, the two rows of ``signoff/pending``
+   * - Scan shift on the three final netlists
+     - pass (bank, index A, and the top in 11.5 minutes)
+   * - ``latency``, ``xprop``
+     - pass
+
+The bank's own bench is now the design's bench (``79df7d5``,
+``bench_first_pass.rst``).
+
+Sign-off runs after the bench change
+------------------------------------
+
+With ``79df7d5`` and ``9a94630`` (the pending list without revision B's router
+row) pulled into the checkout, the sign-off command ran with ``--release`` on
+each level, one run at a time and not as ``make signoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Result
+   * - ``ctr_bank``
+     - SIGNOFF PASS, 28 checks: coverage 100% of lines and branches, mutants 30 of
+       30 (20 of 20 in control logic), power 57.9 mW, setup +49.0 ps, hold +2.0 ps
+   * - ``ctr_index-b`` (run 3)
+     - SIGNOFF PASS, 28 checks
+   * - ``ctr_pool-a`` (run 15)
+     - every check printed before DRC passed; DRC, and the levels, goals and
+       record checks printed after it, were still running when this record was written, so there is no
+       verdict
+   * - ``ctr_pool-b`` (run 2)
+     - every check before DRC passed, routing (no marker), LVS and ``frozen``
+       included; setup +9.9 ps and hold +8.5 ps in its timing reports; DRC, and the
+       levels, goals and record checks printed after it, were still running when this record was written, so there is no
+       verdict
+
+Revision B's project checks, run one at a time in the release build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``floorplan_top`` (B)
+     - fails the spine segment beside ``u_bank0``, 60.0% as printed, over 60%
+       (the pending row); every other item passes
+   * - ``floorplan_index`` (B)
+     - pass
+   * - Scan shift, index B and top B
+     - pass (index B 3 items, top B 14 items)
+   * - ``flat_timing`` (B) and its bad input
+     - not run: flat timing reads top B's sign-off parasitics, which its run had
+       not written yet (the first try failed on the missing files, as it must)
+   * - ``ir_sum`` (B)
+     - not run: it reads top B's sign-off drop
+
+Not done
+--------
+
+- ``make signoff REV=b`` did not run as one command, and ``make signoff REV=a`` ran
+  as one command only with the bank's old bench. Running them side by side would
+  need each to keep its own bank sign-off folder and scan-shift folder; today they
+  share both.
+- The hand-off of revision A was not built again on top run 15, and revision B's
+  is from run 1.
+- The release build took about 5 h to the last final layout: both tops routed side
+  by side on 15 cores (top A's detailed routing 1 h 34 min against about 1 h
+  alone), and top B's ECO stage rerouted for 71 minutes. The edge guard in the ECO
+  stage makes every build of top B route into the markers first; in top B's
+  route stage it would save that hour. That was not tried.

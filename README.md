@@ -11,7 +11,7 @@ the top `ctr_pool`, one `ctr_index` partition and four copies of `ctr_bank`.
 
 ![Routed top, revision A (run 15): the index on the west, four banks, the top's logic in the channels and the edge strips](runs/ctr_pool-a_final.png)
 
-![Routed top, revision B (run 1): 8.640 um narrower, with the same pins](runs/ctr_pool-b_final.png)
+![Routed top, revision B (runs 1 and 2, whose pictures are byte-identical): 8.640 um narrower, with the same pins](runs/ctr_pool-b_final.png)
 
 The specification is in `doc/plan.rst` (design, pipeline, credit loops, resets,
 floorplan and sizes), `doc/interface.rst` (ports and registers) and
@@ -20,10 +20,14 @@ the chip integrator the outline, pins, clocks, port budgets and power.
 
 ## Status
 
-**RTL frozen. Revision A is signed off at every level, in one `make signoff` run, on an
-outline of 1.52 to 1 that misses the specification's 1.9 to 2.1. Revision B's index is
-signed off; revision B's top passes every sign-off check but one, the router check, on 4 markers at a bank edge. No release run yet.** The misses are listed
-in `signoff/pending`.
+**RTL frozen. Release 1.0 is not made: its first release run (`runs/release.rst`) rebuilt
+every level from an empty build folder, byte-identical where the earlier build had the
+same inputs, and `signoff run --release` passed on the bank (with its own bench, now the design's
+bench) and on both indexes. The two tops' release runs had passed every check before
+DRC and were still in DRC when this was written, so neither top is signed off at the
+release bars yet; `make signoff` did not run as one command on the final configuration
+for either revision. The outline is 1.52 to 1, against the specification's
+1.9 to 2.1.** The misses are listed in `signoff/pending`.
 
 The RTL is frozen at commit `e10dcce` (the index's input registers on the free clock were
 its last change). Later RTL changes need a reason from a report, a review or a failing
@@ -65,17 +69,16 @@ Revision B (the east 8.640 um given up; `doc/integration.rst`, section "Revision
   read-data pins; the tables now keep revision A's place between the straps (one strap
   pitch west of the centre), and run 3 routed with none. Its ECO stage also buffers the
   last two data-slew pins (408.8 and 327.5 ps before) and one hold endpoint.
-- Top revision B run 1 (`da9b3e6`, its ECO stage `7f2bda7`; `runs/top_revision_b.rst`): global-route
-  repair ended at +15.9/+12.0 ps, and detailed routing left 5 M2 spacing markers at the
-  banks' west edges, 4 of them still there after the ECO stage routed their nets again.
-  `signoff run signoff/b/ctr_pool.toml -D rev=b` ended SIGNOFF FAIL with 29 checks passed
-  and only `routing` failed, on those 4 markers (listed in `signoff/pending`): setup
-  +9.97 ps, hold +8.5 ps, clock slew 32.8 ps at TT, IR drop 1.06% and 0.96%, DRC in the
-  checked windows and LVS pass, and `frozen` holds every pin to revision A's final top.
-  The project's checks ran one at a time: flat timing (+9.97 ps, hold +3.10 ps), the
-  summed IR drop (worst 1.68%), scan shift and the index's floorplan check pass; the
-  top's floorplan check fails the spine segment (60.0% as printed, over 60%). `make
-  signoff REV=b` was not run as one command.
+- Top revision B run 2 (`5430de4`, built in the release run's empty build folder;
+  `runs/release.rst`): run 1's flow with an ECO step that guards the banks' edges. Run
+  1's route stage left 5 M2 spacing markers at the banks' west edges, VIA23 enclosures
+  on the last M3 track before the edge, and its ECO reroute 4. The ECO stage now lays a
+  one-pitch M3 obstruction along the edges of each partition that a marker names and
+  reroutes the nets inside it; the router ended at 0 violations. Its `--release` run had passed every
+  check before DRC, routing and LVS included, with setup +9.9 ps and hold +8.5 ps in
+  its timing reports; DRC was still running when this was written.
+- Top revision B run 1 (`da9b3e6`, `runs/top_revision_b.rst`) ended SIGNOFF FAIL on
+  those 4 markers alone, with setup +9.97 ps and hold +8.5 ps.
 - The bank is the same routed database in both revisions (final database sha256
   `713a852b...`).
 - `make handoff REV=b` built revision B's 27 hand-off files from those layouts
