@@ -282,9 +282,8 @@ Revision B's top run 1 failed only the router check, on 4 M2 spacing markers of
 13 nm between top wires and ``u_bank1``'s west edge. Run 2 (``runs/release.rst``)
 guards the edges of the marked banks with a one-pitch M3 obstruction in its ECO
 stage and routes the nets there again, and ended with no router violation.
-Its sign-off run at the release bars had passed every check before DRC when
-this was written (setup +9.9 ps, hold +8.5 ps); its verdict is in
-``runs/release.rst``.
+Its sign-off run at the release bars passed every check but the record of its
+power figure (setup +9.92 ps, hold +8.55 ps; ``runs/release.rst``).
 
 What was not checked
 --------------------

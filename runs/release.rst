@@ -120,14 +120,19 @@ each level, one run at a time and not as ``make signoff``:
    * - ``ctr_index-b`` (run 3)
      - SIGNOFF PASS, 28 checks
    * - ``ctr_pool-a`` (run 15)
-     - every check printed before DRC passed; DRC, and the levels, goals and
-       record checks printed after it, were still running when this record was written, so there is no
-       verdict
+     - SIGNOFF FAIL, 29 passed; only ``record`` fails: power 262.76 mW against the
+       recorded 257.16 mW (2% allowed). DRC (52 min beside top B's run), levels and
+       goals pass; setup +13.2 ps, hold +7.0 ps
    * - ``ctr_pool-b`` (run 2)
-     - every check before DRC passed, routing (no marker), LVS and ``frozen``
-       included; setup +9.9 ps and hold +8.5 ps in its timing reports; DRC, and the
-       levels, goals and record checks printed after it, were still running when this record was written, so there is no
-       verdict
+     - SIGNOFF FAIL, 30 passed; only ``record`` fails: power 263.04 mW against the
+       recorded 257.44 mW. Routing (no marker), DRC, LVS, ``frozen``, levels and goals
+       pass; setup +9.92 ps, hold +8.55 ps
+
+The tops' power counts the banks' power from the banks' own runs, which rose by
+1.4 mW each with the bank's own bench (57.9 mW against 56.5 mW), so the tops read
+5.6 mW more than their recorded figures. The tops' records were not renewed after
+the bank's change, which needs a ``--record`` run of each top of its own; that was
+not run, so neither top passed at the release bars in this attempt.
 
 Revision B's project checks, run one at a time in the release build:
 

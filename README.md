@@ -23,10 +23,11 @@ the chip integrator the outline, pins, clocks, port budgets and power.
 **RTL frozen. Release 1.0 is not made: its first release run (`runs/release.rst`) rebuilt
 every level from an empty build folder, byte-identical where the earlier build had the
 same inputs, and `signoff run --release` passed on the bank (with its own bench, now the design's
-bench) and on both indexes. The two tops' release runs had passed every check before
-DRC and were still in DRC when this was written, so neither top is signed off at the
-release bars yet; `make signoff` did not run as one command on the final configuration
-for either revision. The outline is 1.52 to 1, against the specification's
+bench) and on both indexes. The two tops' release runs failed only the `record` check, on
+power (262.8 and 263.0 mW against the recorded 257.2 and 257.4 mW): the banks' power
+rose with the bank's own bench and the tops' records were not renewed. Every other
+check passed on both tops, top B's routing, DRC and LVS included. `make signoff` did not
+run as one command on the final configuration for either revision. The outline is 1.52 to 1, against the specification's
 1.9 to 2.1.** The misses are listed in `signoff/pending`.
 
 The RTL is frozen at commit `e10dcce` (the index's input registers on the free clock were
@@ -74,9 +75,9 @@ Revision B (the east 8.640 um given up; `doc/integration.rst`, section "Revision
   1's route stage left 5 M2 spacing markers at the banks' west edges, VIA23 enclosures
   on the last M3 track before the edge, and its ECO reroute 4. The ECO stage now lays a
   one-pitch M3 obstruction along the edges of each partition that a marker names and
-  reroutes the nets inside it; the router ended at 0 violations. Its `--release` run had passed every
-  check before DRC, routing and LVS included, with setup +9.9 ps and hold +8.5 ps in
-  its timing reports; DRC was still running when this was written.
+  reroutes the nets inside it; the router ended at 0 violations. Its `--release` run passed 30 checks and
+  failed only `record` (power 263.0 mW against 257.4 mW, after the bank's bench change):
+  setup +9.92 ps, hold +8.55 ps, routing, DRC, LVS and `frozen` pass.
 - Top revision B run 1 (`da9b3e6`, `runs/top_revision_b.rst`) ended SIGNOFF FAIL on
   those 4 markers alone, with setup +9.97 ps and hold +8.5 ps.
 - The bank is the same routed database in both revisions (final database sha256
