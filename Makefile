@@ -162,13 +162,14 @@ endef
 $(foreach run,$(PARTITIONS),$(eval $(call view_rules,$(run),$(call level,$(run)),$(call rev,$(run)))))
 
 # Sign-off of a revision: every level to GDS, the sign-off command on each, then the project's
-# own checks. Every step runs, and the target fails at the end if any step failed.
+# own checks. Every step runs, and the target fails at the end if any step failed. REV="a b"
+# builds both revisions and signs them off side by side.
 REV ?= a
-SIGNOFF_RUNS = ctr_bank ctr_index-$(REV) ctr_pool-$(REV)
+SIGNOFF_RUNS = ctr_bank $(foreach rev,$(REV),ctr_index-$(rev) ctr_pool-$(rev))
 
 .PHONY: signoff
 # Revision B's top is compared with revision A's final layout.
-signoff: $(foreach run,$(SIGNOFF_RUNS),$(run)-finish) ctr_bank-views ctr_index-$(REV)-views $(if $(filter b,$(REV)),ctr_pool-a-finish)
+signoff: $(foreach run,$(SIGNOFF_RUNS),$(run)-finish) ctr_bank-views $(foreach rev,$(REV),ctr_index-$(rev)-views) $(if $(filter b,$(REV)),ctr_pool-a-finish)
 	bash scripts/signoff.sh $(REV)
 
 # Checks of every landing (the README's test command)

@@ -31,3 +31,25 @@ set_clock_uncertainty -hold 38 [get_pins {u_bank*/clk u_index/clk}]
 # route that placed and wired its 2,119 hold buffers left -41.4 ps of setup and -27.7 ps
 # of hold. This level repairs setup and hold once more on the rerouted wires.
 set repair_after_reroute 2
+
+# Edge guards beside the banks, revision B
+# Revision B's top ended detailed routing (runs 1 and 2, whose route stages are the same) with
+# M2 spacing markers of 13 nm at u_bank1's west edge: each was the M2 enclosure of a VIA23 on
+# the last M3 track before the edge, 13 nm from the bank's M2 obstruction. The ECO stage then
+# guarded the banks' edges and rerouted, which ended with no marker but took an hour (run 2).
+# In revision B the guards stand before routing: an M3 routing obstruction one M3 pitch wide
+# along the west and east edges of each bank, so that no wire or via takes those tracks.
+# Revision A's top routed without markers and gets none.
+if {$::env(REV) eq "b"} {
+  set m3 [[ord::get_db_tech] findLayer M3]
+  set m3_pitch [$m3 getPitch]
+  foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    foreach {x1 x2} [list [expr {[$box xMin] - $m3_pitch}] [$box xMin] \
+                         [$box xMax] [expr {[$box xMax] + $m3_pitch}]] {
+      odb::dbObstruction_create [ord::get_db_block] $m3 $x1 [$box yMin] $x2 [$box yMax]
+      puts [format "edge guard on M3 beside %s: x %.3f to %.3f um" $name \
+        [expr {$x1 / 1000.0}] [expr {$x2 / 1000.0}]]
+    }
+  }
+}

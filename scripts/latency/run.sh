@@ -2,6 +2,7 @@
 # Latency from descriptor transfer to counter write, on the RTL
 #   scripts/latency/run.sh          the checkout's RTL
 #   scripts/latency/run.sh --bad    a copy with tests/cases/latency_bank_stage.patch applied, which must fail
+# Scratch files go under $CHECKS_OUT (default build/checks).
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -67,7 +68,7 @@ for file in $rtl_files tb/macros/fakeregfile_128x64.sv tb/macros/fakeram7_64x256
 done
 
 # Scratch copy of the RTL; the bad case patches the copy only
-build=build/checks/latency/$mode
+build=${CHECKS_OUT:-build/checks}/latency/$mode
 rm -rf "$build"
 mkdir -p "$build"
 cp -r rtl "$build/rtl"

@@ -4,6 +4,7 @@
 #   scripts/scan_shift/run.sh --bad RUN        the netlist with tests/cases/scan_shift_tie_si.sed applied, which must fail
 # The default netlist is build/RUN/$STAGE.v (STAGE 4_place), written from build/RUN/$STAGE.odb
 # when it is missing or the database has changed. The top also reads its partitions' netlists.
+# Scratch files go under $CHECKS_OUT (default build/checks).
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -84,7 +85,7 @@ if [ -z "$kit_files" ]; then
   finish
 fi
 
-build=build/checks/scan_shift/$run/$mode
+build=${CHECKS_OUT:-build/checks}/scan_shift/$run/$mode
 rm -rf "$build"
 mkdir -p "$build"
 
@@ -102,14 +103,17 @@ netlist_of() {
   local hash
   hash=$(sha256sum "$odb" | cut -d' ' -f1)
   if [ ! -f "$out" ] || [ ! -f "$stamp" ] || [ "$(cat "$stamp")" != "$hash" ]; then
-    SCAN_ODB=$odb SCAN_NETLIST=$out.new openroad -exit -no_init -threads 4 scripts/scan_shift/write_netlist.tcl \
+    # Runs of both revisions can write the bank's netlist at once: each writes its own copy
+    # and renames it into place, and the stamp follows the same way.
+    SCAN_ODB=$odb SCAN_NETLIST=$out.new.$$ openroad -exit -no_init -threads 4 scripts/scan_shift/write_netlist.tcl \
       > "$build/write_$of.log" 2>&1
-    if [ ! -s "$out.new" ]; then
-      rm -f "$out.new"
+    if [ ! -s "$out.new.$$" ]; then
+      rm -f "$out.new.$$"
       return 1
     fi
-    mv "$out.new" "$out"
-    echo "$hash" > "$stamp"
+    mv "$out.new.$$" "$out"
+    echo "$hash" > "$stamp.$$"
+    mv "$stamp.$$" "$stamp"
   fi
   echo "$out"
 }

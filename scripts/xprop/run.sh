@@ -2,6 +2,7 @@
 # Four-state Icarus run of ctr_pool from an unknown state
 #   scripts/xprop/run.sh          the checkout's RTL
 #   scripts/xprop/run.sh --bad    a copy with tests/cases/xprop_credit_reset.patch applied, which must fail
+# Scratch files go under $CHECKS_OUT (default build/checks).
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -71,7 +72,7 @@ for file in $rtl_files $models scripts/xprop/xprop_tb.sv; do
 done
 
 # Scratch copy of the RTL; the bad case patches the copy only
-build=build/checks/xprop/$mode
+build=${CHECKS_OUT:-build/checks}/xprop/$mode
 rm -rf "$build"
 mkdir -p "$build"
 cp -r rtl "$build/rtl"
