@@ -58,7 +58,7 @@ ctr_pool-a,exceptions,18
 ctr_pool-a,hold_slack_ns,0.006986
 ctr_pool-a,max_delays_ns,1
 ctr_pool-a,period_ns,1
-ctr_pool-a,power_mw,257.159
+ctr_pool-a,power_mw,262.756
 ctr_pool-a,setup_slack_ns,0.013243
 ctr_pool-a,sustained_throughput_pct,100
 ctr_pool-a,synth_cells,21327
@@ -77,7 +77,7 @@ ctr_pool-b,exceptions,18
 ctr_pool-b,hold_slack_ns,0.008525
 ctr_pool-b,max_delays_ns,1
 ctr_pool-b,period_ns,1
-ctr_pool-b,power_mw,257.439
+ctr_pool-b,power_mw,263.036
 ctr_pool-b,setup_slack_ns,0.009965
 ctr_pool-b,sustained_throughput_pct,100
 ctr_pool-b,synth_cells,21327
