@@ -170,8 +170,58 @@ and branches and 30 of 30 mutants (20 of 20 in control logic), and a whole run
 of the bank's sign-off with ``--record`` on the frozen bank passed (27 checks).
 The bank's bench has no workload run, so the power figure now comes from
 ``test=random,seed=1``, which sends on every sub-bank wherever a credit allows:
-57.9 mW, where the top's workload gave 56.5 mW. The sweep-order and forwarding
-survivors of the second draw above are not answered yet.
+57.9 mW, where the top's workload gave 56.5 mW.
+
+The second draw's forwarding survivor is now answered. The directed run of the bank's
+bench goes on with two new parts. In the first, every sub-bank alternates two entries
+at full rate for 40,000 cycles, so each update takes the value written two operations
+before, with byte counts into bit 30 and read-and-clears of one entry at random points.
+In the second, updates are queued behind the clear sweep of a filled bank, to entries
+126 and 127 while the sweep's clears of them are still being forwarded. Bit 22 of
+sub-bank 1's written value stuck at 0, applied by hand to a copy of the RTL, passed the
+old bench and fails the new one at the read-and-clear of entry 89. Stopping updates from
+forwarding the sweep's clears (near, far or both) passed the old bench and fails the new
+one. The random runs and the carry run drive the same inputs as before, cycle for cycle,
+so the bank's power stays 57.9 mW. The directed run grew from about 11,000 to 58,000
+cycles, and ``--only gatesim,bench,power`` on the frozen bank passed in 2.5 minutes.
+
+``--only design,bench,coverage,mutants`` with the new bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant draw
+     - Caught
+     - Control logic
+     - Lines and branches
+   * - default
+     - 30 of 30
+     - 20 of 20
+     - 100%, 100%
+   * - ``--seed 2``
+     - 28 of 30 (27 before)
+     - 20 of 20
+     - 100%, 100%
+   * - ``--seed 3``
+     - 27 of 30 (the same 3 survive the old bench)
+     - 18 of 20
+     - 100%, 100%
+
+Left unanswered:
+
+- Draw 2, the clock gate's test enable on sub-bank 3's sum registers, inverted. It only
+  clocks those registers in idle cycles, which nothing reads, so it shows in power alone.
+- Draw 2, bit 0 of the sweep's entry inverted in sub-bank 3. It changes only the order of
+  the sweep's clears. Every entry is still cleared before the first update or
+  read-and-clear is taken, and forwarding compares the entries actually written, so no
+  port of the bank shows it. Equivalence reads it as a change, since the memory's address
+  pins count as outputs there.
+- Draw 3: a lost reset of ``sum_rc``, two queue fill terms of sub-bank 1, bit 29 of the
+  read-and-clear packet count (no short run counts that far), and ``empty`` stuck, which
+  only delays a read-and-clear by a cycle, a latency that the specification leaves open.
+  These survive the old bench as well.
+- Byte counts reach bit 30 (bit 32 on the carry run's sub-bank 2) and packet counts about
+  bit 18. Higher bits would need billions of updates.
 
 Index sign-off and a race in the reset runs
 -------------------------------------------

@@ -290,6 +290,14 @@ module ctr_bank_tb;
     send(j, entry, count * len, count);
   endfunction
 
+  // Four times a length near the largest
+  function automatic void send_long(int j, int entry);
+    int len;
+
+    len = $urandom_range(MAX_LEN, MAX_LEN - 1023);
+    send(j, entry, 4 * len, 4);
+  endfunction
+
   // A read-and-clear may find updates still queued from the sweep, and must include them
   function automatic bit can_rc(int j);
     return rst_n && swept_seen && !rc_pending && !rc_valid && !upd_valid[j];
@@ -313,6 +321,18 @@ module ctr_bank_tb;
     if (outstanding[j] > 2) begin
       rc_queued++;
     end
+  endfunction
+
+  // Read-and-clear at the due cycle, or the first one after it that allows it; returns the next due cycle
+  function automatic int rc_when_due(int k, int due, int j, int entry, int gap_max);
+    if (k != due) begin
+      return due;
+    end
+    if (!can_rc(j)) begin
+      return k + 1;
+    end
+    send_rc(j, entry);
+    return k + $urandom_range(gap_max, 300);
   endfunction
 
   // Reset, with every update in flight discarded
@@ -542,6 +562,54 @@ module ctr_bank_tb;
     drain();
   endtask
 
+  // Every sub-bank alternates two entries at full rate, so each update takes the value written two operations before;
+  // entry a is read and cleared at random points, entry b counts up into bit 30 of the bytes
+  task automatic test_far_forward(int cycles);
+    int entry_a [SUBBANKS];
+    int entry_b [SUBBANKS];
+    int next_rc;
+    int j;
+
+    for (j = 0; j < SUBBANKS; j++) begin
+      entry_a[j] = $urandom_range(ENTRIES - 1, 0);
+      entry_b[j] = entry_a[j] ^ (1 << $urandom_range(ENTRY_W - 1, 0));
+    end
+
+    next_rc = 300;
+    for (int k = 0; k < cycles; k++) begin
+      j = k % SUBBANKS;
+      next_rc = rc_when_due(k, next_rc, j, entry_a[j], 3000);
+      for (j = 0; j < SUBBANKS; j++) begin
+        if (can_send(j)) begin
+          send_long(j, (k & 1) ? entry_b[j] : entry_a[j]);
+        end
+      end
+      step();
+    end
+    drain();
+    readout_all();
+  endtask
+
+  // Updates queued behind the sweep over stale counts, the first two to entries 126 and 127 while the sweep's clears of them are still forwarded
+  task automatic test_sweep_end();
+    for (int first = ENTRIES - 2; first < ENTRIES; first++) begin
+      fill_all();
+      reset_bank(RESET_CYCLES);
+      repeat (ENTRIES / 2) begin
+        step();
+      end
+      for (int k = 0; k < CREDITS; k++) begin
+        for (int j = 0; j < SUBBANKS; j++) begin
+          send_random(j, first ^ (k & 1));
+        end
+        step();
+      end
+      wait_sweep();
+      drain();
+      readout_all();
+    end
+  endtask
+
   task automatic test_directed();
     int hot [SUBBANKS];
 
@@ -582,6 +650,9 @@ module ctr_bank_tb;
     drain();
     late_max = 0;
     readout_all();
+
+    test_sweep_end();
+    test_far_forward(40000);
   endtask
 
   task automatic test_random();
@@ -640,7 +711,6 @@ module ctr_bank_tb;
     int entry [SUBBANKS];
     int next_rc;
     int j;
-    int len;
 
     reset_bank(RESET_CYCLES);
     wait_sweep();
@@ -671,25 +741,15 @@ module ctr_bank_tb;
     // Sub-bank 2 alternates two entries every cycle, so each of its updates takes the value written two operations before.
     next_rc = 200;
     for (int k = 0; k < 66000; k++) begin
-      if (k == next_rc) begin
-        j = 2 + (k & 1);
-        if (can_rc(j)) begin
-          send_rc(j, entry[j] ^ (j == 2 ? (k & 1) : (k & 4)));
-          next_rc = k + $urandom_range(9000, 300);
-        end else begin
-          next_rc = k + 1;
-        end
-      end
+      j = 2 + (k & 1);
+      next_rc = rc_when_due(k, next_rc, j, entry[j] ^ (j == 2 ? (k & 1) : (k & 4)), 9000);
       for (j = 0; j < SUBBANKS; j++) begin
         if (can_send(j)) begin
           case (j)
             0: send(j, entry[j], MAX_BYTES, 4);
             1: send(j, entry[j], MAX_BYTES - 4 * ($urandom_range(1, 0)), 3);
             2: send(j, entry[j] ^ (k & 1), MAX_BYTES, 4);
-            default: begin
-              len = $urandom_range(MAX_LEN, MAX_LEN - 1023);
-              send(j, entry[j] ^ (k & 4), 4 * len, 4);
-            end
+            default: send_long(j, entry[j] ^ (k & 4));
           endcase
         end
       end

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Static IR drop of the top and of each partition, added up at every partition instance of the top
-#   scripts/ir_sum/run.sh [a|b]          the top's sign-off run of that revision, build/signoff/ctr_pool-a by default
+#   scripts/ir_sum/run.sh [a|b]          the top's sign-off run of that revision, under $SIGNOFF_RUNS (default build/signoff)
 #   scripts/ir_sum/run.sh --top DIR      another run of the top, such as tests/cases/ir_sum/synthetic_top
 #   scripts/ir_sum/run.sh ... --bad      copies of the top's files edited by each case below, which must fail
 set -u

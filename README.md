@@ -151,9 +151,13 @@ paths, so there is no clock-slew script of our own; the sign-off command's clock
 measures it.
 
 `make signoff` builds every level of revision A to GDS and runs `scripts/signoff.sh`: the
-sign-off command on the bank, the index and the top, then the scripts above on the final
-layouts. `make signoff REV=b` does the same for revision B. The summary counts only
-SIGNOFF PASS as passed.
+sign-off command on the bank and the index side by side, then on the top beside the
+checks of the final layouts, then flat timing and the summed IR drop on the sign-off
+runs' files. `make signoff REV=b` does the same for revision B, and `make signoff
+REV="a b"` builds both and signs them off side by side. Each revision keeps its sign-off
+runs in `build/signoff/rev-REV` and its checks in `build/checks/rev-REV`. The summary
+counts only SIGNOFF PASS as passed. A `--record` run rewrites `runs/signoff.csv`, so with
+`--record` in `SIGNOFF_ARGS` the revisions run one after the other.
 
 ## Layout
 
