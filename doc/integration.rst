@@ -10,9 +10,10 @@ on M9, two clocks and two resets. Revision B is the same block with the east
 Interface, and the reasons behind the floorplan, the budgets and the grid in
 the Plan.
 
-Revision A is signed off on the outline below (top run 15, which is run 14's
-layout flow with the scan chains stitched again by clock leaf; the figures below
-name the run that gave them). Its aspect of
+Both revisions are signed off in release 1.0 (``runs/release.rst``): revision A
+with top run 15, which is run 14's layout flow with the scan chains stitched again by
+clock leaf, and revision B with top run 3. The figures below name the run that gave
+them. Its aspect of
 1.52 to 1 misses the specification's 1.9 to 2.1; an outline of 1.9 to 1 was
 tried and not adopted, and the run records give the trials.
 
@@ -278,18 +279,18 @@ is signed off: setup +5.3 ps, hold +3.1 ps, port-register skew 31.2 ps against
 utilization 46.7%. Its ports have revision A's budgets, and its timing views
 are its own.
 
-Revision B's top run 1 failed only the router check, on 4 M2 spacing markers of
-13 nm between top wires and ``u_bank1``'s west edge. Run 2 (``runs/release.rst``)
-guards the edges of the marked banks with a one-pitch M3 obstruction in its ECO
-stage and routes the nets there again, and ended with no router violation.
-Its sign-off run at the release bars passed every check but the record of its
-power figure (setup +9.92 ps, hold +8.55 ps; ``runs/release.rst``).
+Revision B's top is run 3, signed off in release 1.0 (``runs/release.rst``): setup
++5.0 ps, hold +8.3 ps, clock slew 33.3 ps at TT, IR drop 1.08% (VDD) and 0.99% (VSS).
+Its route stage lays a one-pitch M3 routing obstruction along the west and east edges
+of each bank, because runs 1 and 2 had routed vias on the last M3 track beside
+``u_bank1``, whose M2 enclosures stood 13 nm from the bank's M2 obstruction. Revision
+A's top has no such guard.
 
 What was not checked
 --------------------
 
-- Revision B's hand-off was built from top run 1, which is not signed off, and
-  was not built again from run 2; no timing run read it.
+- The hand-offs of both revisions were built from release 1.0's final databases
+  (``runs/handoff.rst``), but no timing run read them.
 - ``make handoff`` writes the block's abstract, timing models, netlist,
   parasitics and constraints, but no timing run spans the chip and the block.
   The chip's timing at the block rests on the budgets and assumptions above.
@@ -301,6 +302,6 @@ What was not checked
   partitions without extracting devices. The kit has no antenna rules.
 - Scan was checked by shifting a pattern through each chain in simulation.
   No test patterns or fault coverage exist.
-- In top run 14 the project's floorplan check failed on one area budget, with
-  62.7% of cell area in the spine between ``u_bank0`` and the index against
-  60%.
+- Revision A's floorplan check fails on the spine between ``u_bank0`` and the index,
+  which holds 60.2% of its area in cells against 60% (top run 15; run 14 held 62.7%).
+  Revision B's top run 3 holds 60.0% there and passes.

@@ -760,3 +760,23 @@ this folder, each named after its subject.
      - 0 (5 after the route stage)
      - 4,418
      - ``release.rst``
+   * - ``ctr_pool-b``, run 3 (edge guards in the route stage, release 1.0 build)
+     - ``c788bda``
+     - detailed route, ECO, sign-off
+     - +5.0 (-38.6 before the ECO, +13.9 after global-route repair)
+     - 0
+     - +8.3
+     - 0
+     - 0 (after the route stage)
+     - 4,413
+     - ``top_revision_b.rst``, ``release.rst``
+   * - every run, release 1.0 build from an empty folder (``ctr_bank``, ``ctr_index-a``, ``ctr_index-b``, ``ctr_pool-a``)
+     - ``c788bda``, signed off on ``f70567b``
+     - synthesis to sign-off
+     - byte-identical final databases to the bank of ``b783d89``, index runs 13 and 3 and top run 15; SIGNOFF PASS at the release bars on every level of both revisions
+     -
+     -
+     -
+     -
+     -
+     - ``release.rst``

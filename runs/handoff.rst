@@ -51,3 +51,30 @@ markers, ``runs/top_revision_b.rst``), the bank of ``b783d89`` (final database
 sha256 ``713a852b...``, the same as revision A's) and index revision B run 3.
 The hand-off of revision A was not built again on top run 15, and OpenSTA was not
 run on revision B's hand-off files.
+
+Release 1.0
+-----------
+
+In the second release run's checkout (``f70567b``, working tree clean), once both
+tops had finished, ``make THREADS=4 handoff REV=a`` and then ``REV=b`` built both
+hand-offs from empty hand-off folders, beside the sign-off runs: 27 files each with a
+manifest, in 11 and 12 minutes. Their sources are the release's final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand-off
+     - Top
+     - Bank
+     - Index
+   * - Revision A
+     - run 15, ``d43cfaf7...``
+     - ``713a852b...``
+     - run 13, ``4db9ea46...``
+   * - Revision B
+     - run 3, ``a0971644...``
+     - ``713a852b...``
+     - run 3, ``c7d9a315...``
+
+OpenSTA was not run on these hand-off files, so their figures rest on the same
+scripts as the trial above, not on a new comparison with sign-off.

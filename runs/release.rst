@@ -1,13 +1,121 @@
-Release 1.0, first attempt
-==========================
+Release 1.0
+===========
 
-The release run of release 1.0 needs, in one session, a clean checkout and an
-empty build folder, ``make signoff`` for both revisions and the sign-off command
-with ``--release`` on every level of both. This record is the first attempt. It
-did not complete: what ran, what passed and what did not is below.
+A release run needs, in one session, a clean checkout and an empty build folder,
+``make signoff`` for both revisions and the sign-off command with ``--release`` on
+every level of both. The second release run below is release 1.0's. The first
+attempt, a session earlier, is kept after it.
+
+Second release run
+------------------
 
 Checkout and build
-------------------
+~~~~~~~~~~~~~~~~~~
+
+A fresh clone of ``c788bda`` (working tree clean) with ``build/`` a link to a new,
+empty folder, started at 06:02 UTC. One command built every run from synthesis and
+then signed off both revisions side by side::
+
+    make -j3 THREADS=8 signoff REV="a b" SIGNOFF_ARGS="-j 6 --release"
+
+Two commits were pulled into the checkout during the build, before the sign-off
+step began: ``5b6872f`` (both tops' power record) and ``f70567b`` (the bank's bench,
+the README and a script comment). Neither changes an input of a stage, so no stamp
+changed and nothing was rebuilt; the sign-off step ran on ``f70567b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Final database (elapsed from 06:02)
+     - Against the earlier builds
+   * - ``ctr_bank``
+     - 1 h 06 min
+     - byte-identical, sha256 ``713a852b...``, the frozen bank
+   * - ``ctr_index-a``
+     - 1 h 45 min
+     - byte-identical to run 13 (``4db9ea46...``)
+   * - ``ctr_index-b``
+     - 1 h 52 min
+     - byte-identical to run 3 (``c7d9a315...``)
+   * - ``ctr_pool-a``
+     - 3 h 35 min
+     - route, ECO and final databases byte-identical to run 15 (``d43cfaf7...``)
+   * - ``ctr_pool-b``
+     - 3 h 55 min
+     - run 3, the edge guards in the route stage (``top_revision_b.rst``): no router
+       violation after the route stage, so the ECO stage rerouted nothing
+
+The bank finished later than in the first attempt (1 h 06 min against 56 min), since a
+continuous-integration run and bench runs shared the cores during the partitions'
+stages. Both tops routed side by side: top A's detailed routing took the same
+iterations as run 15, and top B's route stage ended with no router violation after 7
+iterations (``top_revision_b.rst``, run 3).
+
+Sign-off
+~~~~~~~~
+
+``scripts/signoff.sh a b`` ran both revisions side by side, each with its sign-off runs
+in ``build/signoff/rev-a`` or ``rev-b``. Every sign-off run had ``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Revision A
+     - Revision B
+   * - ``signoff_bank``
+     - SIGNOFF PASS, 28 checks (9 min)
+     - SIGNOFF PASS, 28 checks (9 min)
+   * - ``signoff_index``
+     - SIGNOFF PASS, 28 checks: setup +2.8 ps, hold +4.8 ps
+     - SIGNOFF PASS, 28 checks: setup +5.3 ps, hold +3.1 ps
+   * - ``signoff_top``
+     - **SIGNOFF PASS**, 30 checks: setup +13.2 ps, hold +7.0 ps, power 262.76 mW, IR
+       drop 1.30% and 0.94%, clock slew 36.7 ps; DRC 57 min
+     - **SIGNOFF PASS**, 31 checks with ``frozen``: setup +5.0 ps, hold +8.3 ps, power
+       263.03 mW, IR drop 1.08% and 0.99%, clock slew 33.3 ps; DRC 56 min
+   * - ``flat_timing`` and its bad input
+     - pass: setup +10.81 ps, hold +4.27 ps
+     - pass: setup +5.02 ps, hold +3.10 ps
+   * - ``ir_sum`` and its bad input
+     - pass: worst 1.904% (VDD at ``u_bank1``)
+     - pass: worst 1.701%
+   * - ``floorplan_bank``, ``floorplan_index``
+     - pass
+     - pass
+   * - ``floorplan_top``
+     - fails the outline (1.518 to 1) and the spine segment (60.2%), the two rows of
+       ``signoff/pending``
+     - pass: spine segment 60.0%, SLVT 13.1% for the top and the block
+   * - Scan shift, bank, index and top
+     - pass (top 16 min)
+     - pass (top 15 min)
+   * - ``latency``, ``xprop``
+     - pass
+     - pass
+
+``make signoff`` therefore ended with one failed step, revision A's floorplan check,
+on the two listed misses. The sign-off runs took about 1 h 15 min from the last final
+database. Both tops' ``record`` checks passed against the renewed power records
+(``5b6872f``). Top B run 3's other figures were compared with run 1's record, within
+2% (a slack within 20 ps).
+
+The hand-offs of both revisions were built from these databases during the sign-off
+step (``handoff.rst``).
+
+Not checked in this run: the second and third mutant draws of the top and the index
+(only the bank's were run, on its new bench), and no timing run read the hand-off
+files.
+
+First attempt
+-------------
+
+The first attempt ran a session earlier, on ``5430de4``. It did not complete: what
+ran, what passed and what did not is below.
+
+Checkout and build
+~~~~~~~~~~~~~~~~~~
 
 A fresh clone of ``5430de4`` (working tree clean) with ``build/`` a link to a new,
 empty folder. ``make -j3 THREADS=8 ctr_pool-a-finish ctr_pool-b-finish`` built every
@@ -41,7 +149,7 @@ an input of a stage (the stamps did not change).
      - route database byte-identical to run 1; this is run 2, below
 
 Top revision B, run 2
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Run 1's route stage left 5 M2 spacing markers at the banks' west edges, and its
 ECO stage's reroute left 4 (``top_revision_b.rst``). Each was the M2 enclosure of a
@@ -66,7 +174,7 @@ the kernel for memory (the machine's 47 GB, beside the release build's two index
 routes at 15.5 GB each), so run 2 in the release build is its only run.
 
 Sign-off, revision A
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ``make THREADS=8 signoff REV=a SIGNOFF_ARGS="-j 6 --release"`` ran as a whole once
 top A had finished, beside top B's ECO stage (``--record`` cannot be joined with
@@ -103,7 +211,7 @@ The bank's own bench is now the design's bench (``79df7d5``,
 ``bench_first_pass.rst``).
 
 Sign-off runs after the bench change
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With ``79df7d5`` and ``9a94630`` (the pending list without revision B's router
 row) pulled into the checkout, the sign-off command ran with ``--release`` on
@@ -155,7 +263,7 @@ Revision B's project checks, run one at a time in the release build:
      - not run: it reads top B's sign-off drop
 
 Not done
---------
+~~~~~~~~
 
 - ``make signoff REV=b`` did not run as one command, and ``make signoff REV=a`` ran
   as one command only with the bank's old bench. Running them side by side would

@@ -95,3 +95,43 @@ release run's empty build folder; its route database is byte-identical to run 1'
 and its ECO stage ended with no router violation. The record is in
 ``release.rst``. Run 2's final picture is byte-identical to run 1's ``ctr_pool-b_final.png``
 at its scale.
+
+Run 3
+-----
+
+Run 3 moves the edge guards of run 2 into the route stage (``c788bda``). In revision B
+the top's level file lays an M3 routing obstruction one pitch (36 nm) wide along the
+west and east edges of all four banks before global routing, so no wire or via takes
+the last M3 track beside a bank. Revision A's top takes no guard, and its route, ECO
+and final databases came out byte-identical to run 15. Run 3 was built in the second
+release run's empty build folder (``release.rst``), beside top A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 2 (guards in the ECO stage)
+     - Run 3 (guards in the route stage)
+   * - Global route, before repair
+     - -131.3 ps, hold -7.5 ps
+     - -118.6 ps, hold -3.3 ps
+   * - After global-route repair
+     - +15.9 ps, hold +12.0 ps
+     - +13.9 ps, hold +12.0 ps
+   * - Detailed routing
+     - 5 markers after 20 iterations
+     - 0 after 7 iterations, 1 h 22 min beside top A
+   * - Wire
+     - 425,227 um
+     - 424,838 um
+   * - ECO stage, on the route stage's extraction
+     - -26.8 ps before, +9.9 ps after; reroute of 7 nets, 57.5 min
+     - -38.6 ps before, +5.0 ps after, hold +8.3 ps; no reroute
+   * - SLVT share
+     - 13.1%
+     - 13.1%
+
+The threshold ECO's setup passes swapped 246 cells one flavour faster (-12.9 ps after
+them), and its clock step changed the two clock buffers ahead of the head's data clock
+gate (to BUFx12 and BUFx8), which took setup to +5.0 ps.
+``ctr_pool-b_final.png`` is now run 3's final layout.

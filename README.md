@@ -11,7 +11,7 @@ the top `ctr_pool`, one `ctr_index` partition and four copies of `ctr_bank`.
 
 ![Routed top, revision A (run 15): the index on the west, four banks, the top's logic in the channels and the edge strips](runs/ctr_pool-a_final.png)
 
-![Routed top, revision B (runs 1 and 2, whose pictures are byte-identical): 8.640 um narrower, with the same pins](runs/ctr_pool-b_final.png)
+![Routed top, revision B (run 3): 8.640 um narrower, with the same pins](runs/ctr_pool-b_final.png)
 
 The specification is in `doc/plan.rst` (design, pipeline, credit loops, resets,
 floorplan and sizes), `doc/interface.rst` (ports and registers) and
@@ -20,15 +20,18 @@ the chip integrator the outline, pins, clocks, port budgets and power.
 
 ## Status
 
-**RTL frozen. Release 1.0 is not made: its first release run (`runs/release.rst`) rebuilt
-every level from an empty build folder, byte-identical where the earlier build had the
-same inputs, and `signoff run --release` passed on the bank (with its own bench, now the design's
-bench) and on both indexes. The two tops' release runs failed only the `record` check, on
-power (262.8 and 263.0 mW against the recorded 257.2 and 257.4 mW): the banks' power
-rose with the bank's own bench and the tops' records were not renewed. Every other
-check passed on both tops, top B's routing, DRC and LVS included. `make signoff` did not
-run as one command on the final configuration for either revision. The outline is 1.52 to 1, against the specification's
-1.9 to 2.1.** The misses are listed in `signoff/pending`.
+**Release 1.0 is made (`runs/release.rst`).** In one session, a clean checkout of
+`c788bda` with an empty build folder ran `make -j3 THREADS=8 signoff REV="a b"
+SIGNOFF_ARGS="-j 6 --release"`. It built every level of both revisions from synthesis, then
+signed off both revisions side by side at the release bars. The sign-off step ran on
+`f70567b`, whose changes after `c788bda` are records, the bank's bench and comments, so
+no stage was rebuilt. **SIGNOFF PASS at the release bars on every level of both
+revisions:** the bank (28 checks), index A (run 13) and index B (run 3), top A (run 15,
+30 checks) and top B (run 3, 31 checks, with `frozen` holding its pins to top A's). Every
+project check passes except revision A's floorplan check, which fails the outline
+(1.518 to 1 against the specification's 1.9 to 2.1) and the spine segment (60.2% of
+cell area against 60%). Both stand in `signoff/pending`, so `make signoff REV=a` ends
+with one failed step and `make signoff REV=b` passes every step.
 
 The RTL is frozen at commit `e10dcce` (the index's input registers on the free clock were
 its last change). Later RTL changes need a reason from a report, a review or a failing
@@ -38,66 +41,46 @@ miss at sign-off and changed back, since neither version placed better
 is 319.680 x 209.520 um (66,979 um²), derived in `doc/plan.rst`, section "Outline at RTL
 freeze"; revision A is built on a 317.952 x 209.520 um die (66,617 um²).
 
-Revision A:
+Release 1.0 (both revisions, one frozen RTL and one bank layout):
 
-- `make THREADS=8 signoff SIGNOFF_ARGS="-j 6 --record"` on `da9b3e6`
-  (`runs/make_signoff.rst`): SIGNOFF PASS on the bank (27 checks), index revision A (27)
-  and the top's run 15 (29), and every project check passes except the top's floorplan
-  check, which fails the outline and the spine segment (60.2% against 60%). The build
-  folder was not empty, so this is not the release run.
-- Top run 15 is run 14's flow with the tree stage's scan restitch by clock leaf
-  (`b0a7430`). `make` rebuilt it from its floorplan, byte-identical to the scratch
-  folder's run 15 (`runs/top_hold_buffers.rst`): setup +13.2 ps, hold +7.0 ps, clock slew
-  36.7 ps at TT, static IR drop 1.27% (VDD) and 0.93% (VSS), 1,212 hold buffers (run 14:
-  2,637), 426,702 um of wire, no router violations. Flat timing passes (+10.81 ps, hold
-  +4.27 ps) and the summed IR drop passes (worst 1.87%).
-- The bank (`b783d89`) and index run 13 are the signed-off partitions: bank setup
-  +49.0 ps, hold +2.0 ps, IR drop 0.65% and 0.53%; index setup +2.8 ps, hold +4.8 ps,
-  port-register skew 39.7 ps, clock slew 38.7 ps at TT, IR drop 0.21% and 0.30%. `make`
-  rebuilt both on the current flow with byte-identical final databases.
+- The bank, index A, index B and top A came out byte-identical to their earlier
+  signed-off databases. The bank's final database (sha256 `713a852b...`) is the frozen
+  bank of both revisions.
+- Top A run 15 (`runs/top_hold_buffers.rst`): setup +13.2 ps, hold +7.0 ps, clock slew
+  36.7 ps at TT, static IR drop 1.30% (VDD) and 0.94% (VSS), 426,702 um of wire, power
+  262.8 mW.
+- Top B run 3 (`runs/top_revision_b.rst`) has the banks' edge guards in its route stage
+  (`c788bda`). Runs 1 and 2 routed into 5 M2 spacing markers beside `u_bank1`, and run 2
+  needed an hour of ECO reroute to clear them. Run 3 routed with none: setup +5.0 ps,
+  hold +8.3 ps, clock slew 33.3 ps, IR drop 1.08% and 0.99%, 424,838 um of wire, power
+  263.0 mW. Its spine segment reads 60.0% and passes the floorplan check.
+- The bank's own bench answers one more mutant of a second draw (forwarding from two
+  operations back, `runs/bench_first_pass.rst`).
+- `make handoff REV=a` and `REV=b` built both hand-offs from the release's final
+  databases (`runs/handoff.rst`).
 - An outline of 1.9 to 1 was derived and tried at placement and not adopted
   (`runs/outline_trials.rst`): the best of three top placements read -151.4 ps after
   legalization with 34,975 routing-estimate overflow (run 14: -30.6 ps and a few
   hundred), and a fourth outline (361.152 x 183.600 um) -157.2 ps with 18,949. The design
   stays on run 14's outline.
 
-Revision B (the east 8.640 um given up; `doc/integration.rst`, section "Revision B"):
-
-- Index revision B run 3 (`da9b3e6`, `runs/index_route.rst`) is **signed off**: SIGNOFF
-  PASS with 27 checks, setup +5.3 ps, hold +3.1 ps, port-register skew 31.2 ps, clock
-  slew 54.2 ps at TT, IR drop 0.25% and 0.29%, utilization 46.7% (plan: at most 48%). Run
-  2's 185 router violations came from an M5 strap pair 1.26 um from the east tables'
-  read-data pins; the tables now keep revision A's place between the straps (one strap
-  pitch west of the centre), and run 3 routed with none. Its ECO stage also buffers the
-  last two data-slew pins (408.8 and 327.5 ps before) and one hold endpoint.
-- Top revision B run 2 (`5430de4`, built in the release run's empty build folder;
-  `runs/release.rst`): run 1's flow with an ECO step that guards the banks' edges. Run
-  1's route stage left 5 M2 spacing markers at the banks' west edges, VIA23 enclosures
-  on the last M3 track before the edge, and its ECO reroute 4. The ECO stage now lays a
-  one-pitch M3 obstruction along the edges of each partition that a marker names and
-  reroutes the nets inside it; the router ended at 0 violations. Its `--release` run passed 30 checks and
-  failed only `record` (power 263.0 mW against 257.4 mW, after the bank's bench change):
-  setup +9.92 ps, hold +8.55 ps, routing, DRC, LVS and `frozen` pass.
-- Top revision B run 1 (`da9b3e6`, `runs/top_revision_b.rst`) ended SIGNOFF FAIL on
-  those 4 markers alone, with setup +9.97 ps and hold +8.5 ps.
-- The bank is the same routed database in both revisions (final database sha256
-  `713a852b...`).
-- `make handoff REV=b` built revision B's 27 hand-off files from those layouts
-  (`runs/handoff.rst`); revision A's hand-off is from run 14 and was not rebuilt on run 15.
+Revision B gives up the east 8.640 um (`doc/integration.rst`, section "Revision B"). Its
+index run 3 is signed off with utilization 46.7% (plan: at most 48%); the tables keep
+revision A's place between the index's M5 straps (`runs/index_route.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | A: bank +49.0 ps (`b783d89`), index +2.8 ps (run 13), top +13.2 ps (run 15); flat +10.81 ps. B: index +5.3 ps (run 3), top +9.97 ps (run 1); flat +9.97 ps | `runs/make_signoff.rst`, `runs/index_route.rst`, `runs/top_revision_b.rst` |
-| Hold at FF, 8 ps uncertainty | no negative slack | A: bank +2.0 ps, index +4.8 ps, top +7.0 ps (run 15); flat +4.27 ps, inside the banks. B: index +3.1 ps (run 3), top +8.5 ps (run 1); flat +3.10 ps | same, `scripts/flat_timing/run.sh` |
+| Setup at SS, 1.000 ns, 5% OCV, 30 ps uncertainty | no negative slack | A: bank +49.0 ps, index +2.8 ps (run 13), top +13.2 ps (run 15); flat +10.81 ps. B: index +5.3 ps (run 3), top +5.0 ps (run 3); flat +5.02 ps | `runs/release.rst` (release 1.0) |
+| Hold at FF, 8 ps uncertainty | no negative slack | A: bank +2.0 ps, index +4.8 ps, top +7.0 ps (run 15); flat +4.27 ps, inside the banks. B: index +3.1 ps (run 3), top +8.3 ps (run 3); flat +3.10 ps, inside the index | `runs/release.rst`, `scripts/flat_timing/run.sh` |
 | Sustained rate | at least 99% of the peak | 100% (16,000 updates per 1,000 cycles, peak 16 per cycle) | bench `test=workload`, `runs/bench_first_pass.rst` |
 | Latency, accepted to counter written | at most 11 cycles without contention | 10 from an empty queue and after a repaid conflict; 11 for the group that waited on a read-and-clear | `scripts/latency/run.sh` |
 | Utilization | bank 54%, index 42% (48% in revision B) | bank 54.1%, index 43.3% (run 13), index B 46.7% (run 3) at sign-off | `runs/bank_backend.rst`, `runs/index_route.rst` |
-| Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine segment between bank 0 and the index holds 60.2% of cell area (A, top run 15, **miss**), 60.0% as printed, over 60% (top run 1, **miss**) (B) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
+| Channels between partitions | at most 12 um, 60% per segment | 10.368 and 10.800 um; the spine segment between bank 0 and the index holds 60.2% of cell area in A (top run 15, **miss**) and 60.0% in B (top run 3, passes) | `doc/plan.rst`, Floorplan, `scripts/check_floorplan.tcl` |
 | Outline | 1.9 to 2.1 wide to tall, at most 67,000 um² | A 317.952 x 209.520 um, 1.518 to 1, 66,617 um²; B 309.312 x 209.520 um, 1.476 to 1, 64,807 um² (**miss**); 349.056 x 183.600 um (1.901 to 1) tried and not adopted | `runs/outline_trials.rst`, `scripts/check_floorplan.tcl` |
-| SLVT share | at most 35% of cells, each level and the whole block | A: bank 13.1%, index 12.7%, top 13.0%, block 13.0%; B: index 13.1% (run 3), top 13.1%, block 13.1% (top run 1) | `scripts/check_floorplan.tcl` |
-| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | A: bank 0.65%, index 0.30%, top 1.27% (VDD) and 0.93% (VSS) (run 15); added at the partitions up to 1.87%. B: index 0.29% (run 3), top 1.06% and 0.96% (run 1); added up to 1.68% | `runs/ir_drop.rst`, `scripts/ir_sum/run.sh` |
-| Clock slew | 60 ps at TT | A: bank 49.5 ps, index 38.7 ps, top 36.7 ps (run 15); B: index 54.2 ps (run 3), top 32.8 ps (run 1); port-register skew of the index 39.7 ps (A) and 31.2 ps (B) against 50 ps | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
-| DRC and LVS | clean | every signed-off level: clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations; top revision B run 1: DRC and LVS pass, 4 router markers (**miss**) | the run records |
+| SLVT share | at most 35% of cells, each level and the whole block | A: bank 13.1%, index 12.7%, top 13.0%, block 13.0%; B: index 13.1% (run 3), top 13.1%, block 13.1% (top run 3) | `scripts/check_floorplan.tcl` |
+| Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | A: bank 0.65%, index 0.30%, top 1.30% (VDD) and 0.94% (VSS) (run 15). B: index 0.29% (run 3), top 1.08% and 0.99% (run 3). Added at the partitions: worst 1.90% (A) and 1.70% (B) | `runs/release.rst`, `scripts/ir_sum/run.sh` |
+| Clock slew | 60 ps at TT | A: bank 49.5 ps, index 38.7 ps, top 36.7 ps (run 15); B: index 54.2 ps (run 3), top 33.3 ps (run 3); port-register skew of the index 39.7 ps (A) and 31.2 ps (B) against 50 ps | `runs/release.rst`, `runs/index_route.rst` |
+| DRC and LVS | clean | every signed-off level of both revisions: clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations | `runs/release.rst` |
 | Bench coverage and mutants (top) | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.6% branches, 90% and 95% | `runs/bench_first_pass.rst` |
 | Cells | about 111,000 placed | bank 11,930 routed (x 4, `b783d89`), index 27,964 routed (run 13), top 30,301 routed (run 14): 105,985 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 
