@@ -99,7 +99,10 @@ in ``build/signoff/rev-a`` or ``rev-b``. Every sign-off run had ``--release``.
 on the two listed misses. The sign-off runs took about 1 h 15 min from the last final
 database. Both tops' ``record`` checks passed against the renewed power records
 (``5b6872f``). Top B run 3's other figures were compared with run 1's record, within
-2% (a slack within 20 ps).
+2% (a slack within 20 ps). After the release run, ``signoff run signoff/b/ctr_pool.toml
+-D rev=b --only size,routing,power,slack --record`` on run 3 renewed its setup, hold,
+power and wire figures in ``signoff.csv``. Its cell area stays run 1's (4,415.7 um²
+against run 3's 4,413.3 um²), since that run did not rewrite it.
 
 The hand-offs of both revisions were built from these databases during the sign-off
 step (``handoff.rst``).

@@ -74,12 +74,12 @@ ctr_pool-b,core_area_um2,64640
 ctr_pool-b,die_area_um2,64807.1
 ctr_pool-b,excepted_endpoints,832
 ctr_pool-b,exceptions,18
-ctr_pool-b,hold_slack_ns,0.008525
+ctr_pool-b,hold_slack_ns,0.00832
 ctr_pool-b,max_delays_ns,1
 ctr_pool-b,period_ns,1
-ctr_pool-b,power_mw,263.036
-ctr_pool-b,setup_slack_ns,0.009965
+ctr_pool-b,power_mw,263.032
+ctr_pool-b,setup_slack_ns,0.005022
 ctr_pool-b,sustained_throughput_pct,100
 ctr_pool-b,synth_cells,21327
 ctr_pool-b,timed_endpoints,22872
-ctr_pool-b,wire_length_um,425289
+ctr_pool-b,wire_length_um,424838
