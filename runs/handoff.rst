@@ -78,3 +78,51 @@ manifest, in 11 and 12 minutes. Their sources are the release's final databases:
 
 OpenSTA was not run on these hand-off files, so their figures rest on the same
 scripts as the trial above, not on a new comparison with sign-off.
+
+Timing read back from the release's hand-offs
+---------------------------------------------
+
+``scripts/handoff/readback.sh`` (``make handoff-readback REV=a``) times each level of a
+hand-off in OpenSTA from the hand-off's own netlist, SPEF and functional SDC, the top
+with its partitions' Liberty views from the same hand-off, and only the kit's cell and
+memory Liberty beside them: setup at SS and hold at FF, one corner a session, clock-gate
+and recovery checks on, as sign-off times them. A level passes where every logic cell
+links (fillers and taps have no Liberty), no register clock pin is unclocked, and the
+worst slack is not negative and within 5 ps of the figure on record in
+``runs/signoff.csv``. It ran on copies of the release 1.0 hand-offs (the manifests name
+``f70567b`` and the databases in the table above), about half a minute a revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS, read back (sign-off)
+     - Hold at FF, read back (sign-off)
+   * - top A (run 15)
+     - +12.33 ps (+13.24)
+     - +6.99 ps (+6.99)
+   * - index A (run 13)
+     - +4.67 ps (+2.82)
+     - +4.84 ps (+4.84)
+   * - top B (run 3)
+     - +5.02 ps (+5.02)
+     - +8.32 ps (+8.32)
+   * - index B (run 3)
+     - +6.90 ps (+5.26)
+     - +3.10 ps (+3.10)
+   * - bank
+     - +48.04 ps (+48.98)
+     - +1.99 ps (+1.99)
+
+Both revisions passed 6 of 6. The indexes' setup differs on port paths, as in the trial
+above. The bad input, the top's SDC without its derates
+(``tests/cases/handoff_readback_no_derate.sed``), read +26.98 ps of setup and +13.55 ps of
+hold on top A and failed both, so ``--bad`` passed on each revision.
+
+What it does not see: it compares each level's worst slack only. Read with the
+partitions' fast views at SS, top A gave +13.24 ps of setup, within the tolerance, since
+its worst path (``u_sched.u_head.want[174]`` into the head's data clock gate) lies inside
+the top and the views enter it only through their pin loads; that the slow views read
+0.91 ps below sign-off and the fast views equal to it was not traced further. Drivers
+without parasitics are counted and not judged: 301 at top A, 151 at index A and 102 at
+the bank, among them loadless tree loads (``clkload*``) and ports held by case analysis.

@@ -108,3 +108,10 @@ $(HANDOFF)/ctr_pool/ctr_pool.gds: scripts/handoff/merge_gds.py $(handoff_stamps)
 $(HANDOFF)/manifest.txt: scripts/handoff/manifest.py $(foreach level,$(LEVELS),$(call handoff_files,$(level))) FORCE
 	$${PYTHON_EXE:?names the Python with the klayout module} scripts/handoff/manifest.py $(HANDOFF) $(REV) \
 	  $(foreach run,$(HANDOFF_RUNS),$(call level,$(run))=$(run))
+
+# Timing read back from the hand-off's files alone, against the sign-off figures on record,
+# and once more on a bad input that must fail
+.PHONY: handoff-readback
+handoff-readback:
+	bash scripts/handoff/readback.sh $(REV)
+	bash scripts/handoff/readback.sh $(REV) --bad

@@ -1,0 +1,2 @@
+# The hand-off SDC of the top without its on-chip-variation derates
+/^set_timing_derate/d

@@ -103,6 +103,7 @@ make check-latency check-xprop check-scan-ctr_bank
 signoff run signoff/ctr_bank.toml              # a level's sign-off
 signoff run signoff/b/ctr_pool.toml -D rev=b   # revision B of the top
 make handoff REV=a         # hand-off views of the finished runs of a revision
+make handoff-readback REV=a   # the hand-off timed alone, against the recorded sign-off slack
 ```
 
 Stages rerun when the content of their inputs changes, not their dates.
@@ -127,6 +128,7 @@ that must fail. It took about 8 minutes on 15 cores from an empty build folder.
 | `scripts/xprop/run.sh` | no control output unknown after reset (Icarus, four-state, on the RTL as written) |
 | `scripts/scan_shift/run.sh` | a pattern shifted through every chain of a netlist, at 100 MHz |
 | `scripts/flat_timing/run.sh` | setup at SS and hold at FF in both modes across the levels, from every level's final netlist and extracted parasitics (OpenSTA) |
+| `scripts/handoff/readback.sh` | each level of a hand-off timed alone in OpenSTA from its own netlist, SPEF, SDC and partition views with only the kit's Liberty beside them: every logic cell linked, every register clocked, and setup at SS and hold at FF within 5 ps of the figures on record (`make handoff-readback REV=a`) |
 | `scripts/ir_sum/run.sh` | the top's drop at each partition plus the partition's own drop, per net, against 3%; fails if the top's run gave a partition no power |
 
 Each has a bad input in `tests/cases/` on which it fails. No SDC limits the slew on clock
