@@ -115,6 +115,10 @@ VT_ECO_RUNS ?= ctr_index-a ctr_index-b ctr_pool-a ctr_pool-b
 # data slew limit or the hold margin on the extracted wires (see flow/eco_vt.tcl); revision
 # A's runs meet both at sign-off without that step.
 ECO_BUFFER_RUNS ?= ctr_index-b
+# The runs in HOLD_RECOVERY_RUNS also take out, in that stage, the hold buffers that the
+# extracted wires show unneeded (see flow/eco_vt.tcl). No run takes it: its trial on revision
+# A's top left a router violation at a bank's edge that sign-off's routing check found.
+HOLD_RECOVERY_RUNS ?=
 eco = $(if $(filter $(1),$(ECO_RUNS)),1,0)
 eco_script = $(if $(filter $(1),$(VT_ECO_RUNS)),flow/eco_vt.tcl)
 routed_db = $(if $(filter 1,$(call eco,$(1))),6_eco.odb,6_route.odb)
@@ -128,7 +132,7 @@ $(1)-finish: build/$(1)/6_final.odb build/$(1)/6_final.gds
 
 $(call stage_rules,$(1),cts,4_place.odb,5_cts.odb,$(BACKEND_SCRIPTS))
 $(call stage_rules,$(1),route,5_cts.odb,6_route.odb,$(BACKEND_SCRIPTS))
-$(call stage_rules,$(1),eco,6_route.odb,6_eco.odb,$(BACKEND_SCRIPTS),$(if $(filter $(1),$(ECO_BUFFER_RUNS)),ECO_BUFFERS=1),$(call eco_script,$(1)))
+$(call stage_rules,$(1),eco,6_route.odb,6_eco.odb,$(BACKEND_SCRIPTS),$(strip $(if $(filter $(1),$(ECO_BUFFER_RUNS)),ECO_BUFFERS=1) $(if $(filter $(1),$(HOLD_RECOVERY_RUNS)),ECO_HOLD_RECOVERY=1)),$(call eco_script,$(1)))
 $(call stage_rules,$(1),finish,$(call routed_db,$(1)),6_final.odb,$(BACKEND_SCRIPTS),$(if $(filter 1,$(call eco,$(1))),ECO=1))
 build/$(1)/6_final.gds: build/$(1)/6_final.odb
 endef

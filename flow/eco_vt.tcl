@@ -581,6 +581,41 @@ proc reroute_marked_nets {} {
 }
 reroute_marked_nets
 
+# The nets that an ECO step changed lose their wires and are routed again, after a
+# global_route -start_incremental ahead of the changes; their parasitics are then extracted
+# again in a session of their own and read for every corner. The tag names the reports.
+proc route_changed_nets {touched tag} {
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/6_eco_${tag}_congestion.rpt
+  detailed_route_again $::env(BUILD)/reports/6_eco_${tag}_drc.rpt
+  check_antennas -report_file $::env(BUILD)/reports/6_eco_${tag}_antennas.rpt
+  global_connect
+  puts "router violations after the $tag: [drt::detailed_route_num_drvs]"
+
+  set db $::env(BUILD)/6_eco_${tag}.odb
+  set spef $::env(BUILD)/6_eco_${tag}.spef
+  write_db $db
+  set file [open $::env(BUILD)/6_eco_${tag}_extract.tcl w]
+  puts $file "read_db $db
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms
+}
+define_process_corner -ext_model_index 0 extracted
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $spef"
+  close $file
+  exec openroad -exit -no_init -threads $::env(THREADS) $::env(BUILD)/6_eco_${tag}_extract.tcl \
+    >& $::env(BUILD)/6_eco_${tag}_extract.log
+  file delete $db
+  foreach corner {slow fast typical} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Buffers for the last slew and hold misses, for the runs that the Makefile names
 # (ECO_BUFFERS=1)
 # The flavour swaps above move no wire, so a long net whose load pin misses the slew limit
@@ -742,36 +777,7 @@ proc repair_by_buffers {slew_margin slew_master hold_margin hold_master setup_ro
     lassign [$buffer getLocation] x y
     puts [format "%s legalized at %.3f %.3f um" [$buffer getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
-  foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/6_eco_congestion.rpt
-  detailed_route_again $::env(BUILD)/reports/6_eco_buffers_drc.rpt
-  check_antennas -report_file $::env(BUILD)/reports/6_eco_buffers_antennas.rpt
-  global_connect
-  puts "router violations after the buffers: [drt::detailed_route_num_drvs]"
-
-  # The changed nets' parasitics, extracted again in a session of its own
-  set db $::env(BUILD)/6_eco_buffers.odb
-  set spef $::env(BUILD)/6_eco_buffers.spef
-  write_db $db
-  set file [open $::env(BUILD)/6_eco_buffers_extract.tcl w]
-  puts $file "read_db $db
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms
-}
-define_process_corner -ext_model_index 0 extracted
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $spef"
-  close $file
-  exec openroad -exit -no_init -threads $::env(THREADS) $::env(BUILD)/6_eco_buffers_extract.tcl \
-    >& $::env(BUILD)/6_eco_buffers_extract.log
-  file delete $db
-  foreach corner {slow fast typical} {
-    read_spef -corner $corner $spef
-  }
+  route_changed_nets $touched buffers
   foreach load $loads {
     set name [[lindex $load 0] getName]
     set pin [sta::find_pin $name]
@@ -782,6 +788,179 @@ write_spef $spef"
 }
 if {[info exists ::env(ECO_BUFFERS)] && $::env(ECO_BUFFERS)} {
   repair_by_buffers 16.0 BUFx6f_ASAP7_75t_L $hold_margin HB1xp67_ASAP7_75t_R 50.0
+}
+
+# Hold buffers that the extracted wires show unneeded, for the runs that the Makefile names
+# (ECO_HOLD_RECOVERY=1)
+# The tree stage repairs hold on placement wires with a margin of 15 ps, and the route stage
+# on global-route wires with 5 ps more hold uncertainty than sign-off and a margin of 12 ps,
+# so that hold still stands once the wires are extracted. Top run 15 ended with 1,212 hold
+# buffers. Read on sign-off's extraction at FF, the 268 paths from the index's lane outputs
+# into the merge registers held 215 of them, and without their delay 200 of those paths would
+# have kept a median of 11.8 ps of hold slack; 266 of the buffers (23.5 um2) stand in the
+# spine segment between u_bank0 and u_index, whose 60.2% is over the plan's budget of 60%.
+# Each hold buffer whose removal leaves every path through it at least recovery_hold_margin of
+# hold at every corner, counted on the extracted wires, goes: its loads move to its input net.
+# The moved pins have no extracted wire until the nets are routed again, and a missing wire
+# only makes their arrival earlier, so the check errs on the side of hold. The input net's
+# driver must have recovery_setup_room of setup, since it takes the loads and their wire.
+# The changed nets are then routed again and extracted, and the hold passes above run once
+# more on those wires.
+# No run takes this step (HOLD_RECOVERY_RUNS in the Makefile is empty). On run 15's routed
+# database it took out 102 buffers (7.6 um2) and the spine segment read 59.8%, with setup at
+# +12.9 ps and hold at +7.5 ps on the wires extracted again. The router, in the ECO's own
+# session, then read 764 violations, 715 of them spacing on M1 and M2 between a clock net
+# (which carries a non-default rule) and its neighbours, and stayed at 764 from its 6th
+# iteration to its last while it moved untouched nets. Sign-off's routing check, which holds
+# such nets to the LEF's spacing, found one real violation among those moves: net11165, 13 nm
+# from u_bank0's west edge on M2, the case of revision B's edge guards.
+set recovery_hold_margin 15.0
+set recovery_setup_room 50.0
+
+# Layers as the level's route file sets them. The file is not sourced here: it also sets the
+# clock uncertainties and slew target of the route stage's repairs.
+proc level_routing_layers {} {
+  set max_layer M5
+  set clock_min_layer M2
+  set level_route flow/$::env(LEVEL)/route.tcl
+  if {[file exists $level_route]} {
+    set file [open $level_route]
+    set text [read $file]
+    close $file
+    regexp -line {^set max_layer (\S+)$} $text -> max_layer
+    regexp -line {^set clock_min_layer (\S+)$} $text -> clock_min_layer
+  }
+  return [list $max_layer $clock_min_layer]
+}
+
+# A hold buffer: its input and output nets and its loads, or {} where it is not one that
+# can go (a port on its output net, or a net that is not a plain signal)
+proc hold_buffer_nets {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  if {$in eq "NULL" || $out eq "NULL" || [$in getSigType] ne "SIGNAL" || [$out getSigType] ne "SIGNAL"} {
+    return {}
+  }
+  if {[llength [$out getBTerms]] || [$in getFirstOutput] eq "NULL"} {
+    return {}
+  }
+  set loads {}
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  return [list $in $out $loads]
+}
+
+proc pins_hold {iterms} {
+  set worst 1e9
+  foreach iterm $iterms {
+    set worst [expr {min($worst, [get_property [sta::find_pin [$iterm getName]] slack_min])}]
+  }
+  return $worst
+}
+
+proc recover_hold_buffers {margin setup_room} {
+  set block [ord::get_db_block]
+  set limit [sta::max_slew_check_limit]
+  # Candidates, the most room first: hold slack at the output less the buffer's delay
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]] || [hold_buffer_nets $inst] eq {}} {
+      continue
+    }
+    set name [$inst getName]
+    set a [sta::find_pin $name/A]
+    set y [sta::find_pin $name/Y]
+    set delay [expr {max([get_property $y arrival_min_rise] - [get_property $a arrival_min_rise],
+                         [get_property $y arrival_min_fall] - [get_property $a arrival_min_fall])}]
+    set room [expr {[get_property $y slack_min] - $delay}]
+    if {$room >= $margin} {
+      lappend candidates [list $name $room]
+    }
+  }
+  set candidates [lsort -real -decreasing -index 1 $candidates]
+  puts [format "hold buffers: %d with an estimated %.1f ps left without them" \
+    [llength $candidates] $margin]
+
+  lassign [level_routing_layers] max_layer clock_min_layer
+  set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
+  set_global_routing_layer_adjustment M2-$max_layer 0.10
+  global_route -start_incremental
+  set touched {}
+  set removed 0
+  set area 0.0
+  set kept 0
+  foreach candidate $candidates {
+    set name [lindex $candidate 0]
+    set inst [$block findInst $name]
+    set nets [hold_buffer_nets $inst]
+    if {$nets eq {}} {
+      continue
+    }
+    lassign $nets in out loads
+    set driver [$in getFirstOutput]
+    if {[get_property [sta::find_pin [$driver getName]] slack_max] < $setup_room} {
+      incr kept
+      continue
+    }
+    set before_max [wns max]
+    set master [$inst getMaster]
+    set out_name [$out getName]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set status [$inst getPlacementStatus]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in
+    }
+    [$inst findITerm A] disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    set slew 0.0
+    foreach iterm $loads {
+      set slew [expr {max($slew, [get_property [sta::find_pin [$iterm getName]] slew_max])}]
+    }
+    if {[pins_hold $loads] >= $margin && $slew <= $limit \
+        && [wns max] >= min($before_max, $::setup_margin)} {
+      lappend touched $in
+      incr removed
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      continue
+    }
+    # Put back as it was
+    set inst [odb::dbInst_create $block $master $name]
+    set out [odb::dbNet_create $block $out_name]
+    $out setSigType SIGNAL
+    [$inst findITerm A] connect $in
+    [$inst findITerm Y] connect $out
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    # The output net lost its wires with the buffer, so it is routed again.
+    lappend touched $out
+    incr kept
+  }
+  global_connect
+  puts [format "hold buffers removed: %d (%.1f um2), %d kept; %d nets to route again" $removed $area $kept \
+    [llength [lsort -unique $touched]]]
+  if {$removed == 0} {
+    global_route -end_incremental
+    return
+  }
+  route_changed_nets $touched hold_recovery
+  report_stage_timing "after the hold-buffer recovery, extracted again"
+  set swaps [swap_passes min fast $::hold_margin -1 hold]
+  puts [format "hold passes after the recovery: %d cells one flavour slower" $swaps]
+  report_stage_timing "after the hold-buffer recovery"
+}
+if {[info exists ::env(ECO_HOLD_RECOVERY)] && $::env(ECO_HOLD_RECOVERY)} {
+  recover_hold_buffers $recovery_hold_margin $recovery_setup_room
 }
 
 report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \

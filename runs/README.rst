@@ -780,3 +780,13 @@ this folder, each named after its subject.
      -
      -
      - ``release.rst``
+   * - ``ctr_pool-a``, hold-buffer recovery trial (ECO on run 15's routed database, not adopted)
+     - ``11059b6`` with the ECO step committed after it
+     - ECO, final
+     - +12.9
+     - 0
+     - +7.5
+     - 0
+     - 764 in the router's own session; sign-off's routing check: 1 (M2 at ``u_bank0``'s edge)
+     - 102 hold buffers (7.6) fewer than run 15
+     - ``top_hold_buffers.rst``

@@ -124,3 +124,97 @@ in 92 minutes, with index run 12 and bank views: the routed, ECO and final datab
 the DEF and the netlist are byte-identical to the scratch folder's run 15; the GDS
 differs, as each streaming writes its own time stamp. Setup +13.2 ps and hold +7.0 ps
 after the ECO, 426,702 um of wire, no router violations.
+
+Index-to-merge class, read on sign-off's extraction
+----------------------------------------------------
+
+A script in a scratch folder read run 15's final database with the flow's timing setup
+(the views of the partitions, the functional constraints, one corner a session) and
+sign-off's extracted parasitics of that run, and reported every path from the index's
+outputs into the merge registers (268 paths, one a merge register) and every path into
+and out of the index. Nothing was rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 15, sign-off's extraction)
+     - FF
+     - SS
+   * - Clock at the index's pin (ps)
+     - 68.9
+     - 121.4 (early), 143.9 (late)
+   * - Index lane outputs, clock to output in the view (ps)
+     - 235.5 to 281.2, median 247.9
+     - 415.9 to 515.0, median 441.7
+   * - Clock at the merge registers (ps)
+     - 288.0 to 321.1, median 292.9
+     - 477.9 to 518.2, median 483.6
+   * - Worst hold slack into the merge registers (ps)
+     - +25.3
+     - +85.3
+   * - Worst setup slack into the merge registers (ps)
+     -
+     - +229.4
+
+The lane data leaves the index about 317 ps after the clock edge at FF (median), and
+the merge registers hold it until about 304 ps (their clock, 8 ps of hold uncertainty
+and about 3 ps of hold time). 200 of the 268 paths carry 215 hold buffers: 111 from the
+tree stage (placement wires, 15 ps margin) and 104 from the route stage (global-route
+wires, 13 ps of hold uncertainty against sign-off's 8, and 12 ps margin). Less their
+buffers' delay, those 200 paths would keep -10.6 to +31.5 ps of hold (median 11.8 ps), so
+the class is a near miss that the repair margins turn into buffers.
+
+The tree stage's partition delay step put one 24-ps step ahead of the index: pin at
+138.4 ps, view insertion 338.4 ps, top registers at 503.3 ps, at SS on placement wires.
+Clocking the whole index later does not serve. The index drives the block's four
+pipeline ready outputs (``u_index/pipe3_ready`` to the port ``pipe3_ready``: +17.5 ps of
+setup at SS, against an output budget referred to the top's register clock), and every
+picosecond of a later index clock comes off them: one more step would leave -6.5 ps. The top's inputs into the
+index keep +37.3 ps of hold at FF and +37.3 ps of setup at SS. What would remove the cause
+is a later clock on the index's lane registers alone, a delay on their leaves inside the
+index's own tree, which rebuilds both indexes and both tops; that was not run.
+
+Hold-buffer recovery on the extracted wires (trial, not adopted)
+-----------------------------------------------------------------
+
+The buffers can still go where the extracted wires show them unneeded. The ECO stage
+(``flow/eco_vt.tcl``) took a step for the runs in ``HOLD_RECOVERY_RUNS``: each hold buffer
+whose removal leaves every path through it at least 15 ps of hold at every corner goes,
+its loads moving to its input net, when the input net's driver has 50 ps of setup to
+spare; the changed nets are routed again after an incremental global route, extracted
+again, and the hold passes run once more. It was tried on top run 15's routed database in
+a copy of the release build folder (``make -j2 THREADS=8 ctr_pool-a-finish
+ctr_pool-b-finish``, 8 threads a run), with the other three ECO runs alongside as a control.
+
+- 317 buffers had an estimated 15 ps left without them; 102 (7.6 um²) went, on 101 nets,
+  and 215 stayed, since with the moved pins not yet wired the check reads 2 to 7 ps less
+  than the estimate.
+- On the wires extracted again: setup +12.9 ps, hold +7.5 ps (before the step +13.2 and
+  +7.0 ps). The floorplan check on the resulting final layout read the spine segment
+  between ``u_bank0`` and ``u_index`` at 59.8%, within the plan's 60%, and every other
+  segment as before or lower.
+- Detailed routing in the ECO's session stopped twice with DRT-1231 on scan-enable pins of
+  untouched registers (``u_sched.u_skid.g_slot[8].word[262]``,
+  ``u_sched.g_merge[0].u_merge.merge_index[10]``); the stage's retry took those nets'
+  wires too. The third pass read 2,211 violations after its first iteration and 764 from
+  its 6th iteration to its last, 715 of them spacing on M1 and M2 between a clock net
+  (which carries the tree's non-default rule) and its neighbours. The stage took from 11:54
+  to about 14:06, where the ECO of run 15 takes 2.5 minutes.
+- ``signoff run signoff/ctr_pool.toml -D rev=a --only routing`` on that final layout
+  failed with one violation: M2 spacing between ``net11165`` and ``u_bank0``'s edge at
+  (133.050, 187.263) um, a net that the step did not change and the router moved in its
+  iterations, the case that revision B's edge guards answer. Its other five items passed,
+  with the note that nets with a non-default rule are held to the LEF's spacing.
+- OpenROAD's own checker (``drt::check_drc`` in a session of its own) read 558 markers on
+  run 15's routed database, which the route stage had closed with none, and 557 on the
+  trial's; the router's count in a fresh session is therefore no measure of the layout.
+- A second trial at 10 ps took out 639 buffers (49.1 um²) on 634 nets, met the same
+  DRT-1231 twice, and was stopped in its router's first passes.
+
+The committed step also routes again the output net of a buffer that it puts back; in the
+trial those nets were routed as new nets of the incremental global route, and the routing
+check found no open. The step is kept in the ECO script with ``HOLD_RECOVERY_RUNS`` empty, so no run takes it,
+and top run 15 stays revision A's layout. The three control runs (index A, index B, top B)
+wrote ECO databases byte-identical to the release's. Before it can serve, the reroute needs
+the banks' edge guards of revision B's route stage and a router that does not chase the
+clock nets' non-default spacing in a fresh session; neither was tried.

@@ -64,6 +64,19 @@ Release 1.0 (both revisions, one frozen RTL and one bank layout):
   hundred), and a fourth outline (361.152 x 183.600 um) -157.2 ps with 18,949. The design
   stays on run 14's outline.
 
+After release 1.0 (`runs/top_hold_buffers.rst`, no layout changed):
+
+- The index-to-merge hold class, read on sign-off's extraction of top run 15: the lane data
+  leaves the index about 13 ps after the merge registers' hold requirement at FF, and 200 of
+  the 268 paths carry 215 hold buffers. Clocking the whole index later would cost the
+  pipelines' ready outputs as much (+17.5 ps at SS); a later clock on the lane registers
+  alone, inside the index, would rebuild both indexes and both tops and was not run.
+- An ECO step that takes out the hold buffers that the extracted wires show unneeded was
+  tried on run 15's routed database: 102 buffers out, the spine segment at 59.8%, setup
+  +12.9 ps and hold +7.5 ps. Its reroute left one M2 violation at `u_bank0`'s edge, which
+  sign-off's routing check found, so the step stays off (`HOLD_RECOVERY_RUNS` is empty) and
+  run 15 stays revision A's layout.
+
 Revision B gives up the east 8.640 um (`doc/integration.rst`, section "Revision B"). Its
 index run 3 is signed off with utilization 46.7% (plan: at most 48%); the tables keep
 revision A's place between the index's M5 straps (`runs/index_route.rst`).
