@@ -37,7 +37,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=conflicts", "+test=merge_drop", "+test=read_clear", "+test=commit", "+test=core_reset", "+test=apb_reset", "+test=both_resets", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+    "plusargs": ["+test=workload", "+test=conflicts", "+test=merge_drop", "+test=read_clear", "+test=commit", "+test=core_reset", "+test=apb_reset", "+test=both_resets", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=profiles +seed=3"]
   },
   "spec": "doc/plan.rst",
   "model": "model/ctr_model_pkg.sv",

@@ -41,7 +41,7 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_index",
-    "plusargs": ["+test=workload", "+test=conflicts", "+test=merge_drop", "+test=read_clear", "+test=commit", "+test=core_reset", "+test=apb_reset", "+test=both_resets", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+    "plusargs": ["+test=workload", "+test=conflicts", "+test=merge_drop", "+test=read_clear", "+test=commit", "+test=core_reset", "+test=apb_reset", "+test=both_resets", "+test=registers", "+test=random +seed=1", "+test=random +seed=2", "+test=profiles +seed=3"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ctr_model_pkg.sv",

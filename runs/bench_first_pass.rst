@@ -252,3 +252,91 @@ where every gap is visible. A commit whose gap falls in a cycle where the
 credits already hold every ``ready`` low is not checked by any run; that is a
 weakness of the bench, and its model would have to accept either entry while
 the cut cannot be seen.
+
+Second and third mutant draws of the index and the top
+------------------------------------------------------
+
+After release 1.0, the index's and the top's mutants were drawn again with
+``--seed 2`` and ``--seed 3`` (``signoff run ... --only design,bench,coverage,mutants``,
+revision A's configurations). With the release's bench, the top's second draw failed
+the bar for all mutants and its third draw the bar for control logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Index, release bench
+     - Top, release bench
+   * - default (the release run's)
+     - 30 of 30, control 18 of 20
+     - 27 of 30, control 19 of 20
+   * - ``--seed 2``
+     - 26 of 30, control 18 of 20
+     - 23 of 30 (bar 85%: fails), control 15 of 20
+   * - ``--seed 3``
+     - 28 of 30, control 19 of 20
+     - 27 of 30, control 13 of 20 (bar 70%: fails)
+
+The index's survivors were its profile slots' width masks (``width > k`` in
+``ctr_index_pipe``, on slots and pipelines that the random profiles never gave those
+widths), bit 9 of a slot's limit, the staging register's completion (``pending &
+~done_next``), bit 5 of the clear sweep's entry (order only) and the reset of
+``u_pipe3.slot_valid``. The top's were mostly in the banks' update queues
+(``ctr_upd_queue``: fill, push, bypass and count terms), the merge's same-index compare,
+the staging register's write strobe and two terms of the command block.
+
+The sign-off command allows at most 12 bench runs, so the new stimulus went into two of
+the existing ones. ``test=random +seed=3`` became ``test=profiles +seed=3``: the random
+run's phases exactly as before, then every slot width from 0 to 31 on every slot of three
+profile entries over eleven rounds, with bases in the lower quarter of the pool and limits
+at the pool's end, on one of the slot's own indexes or anywhere. ``test=conflicts`` ends by
+stacking every lane onto each of the 16 sub-banks in turn, at full rate and then sparsely,
+with read-and-clears of the target's entries. The workload run is unchanged, so the power
+figures stand.
+
+With the new bench (same commands, revision A's configurations):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Index
+     - Top
+   * - default
+     - 30 of 30, control 18 of 20
+     - 27 of 30, control 19 of 20
+   * - ``--seed 2``
+     - 29 of 30 (26 before), control 18 of 20
+     - 24 of 30 (23 before; still fails the 85% bar), control 15 of 20
+   * - ``--seed 3``
+     - 30 of 30 (28 before), control 19 of 20
+     - 28 of 30 (27 before), control 13 of 20 (still fails the 70% bar)
+
+Lines and branches stay at 100% (index) and 98.5% and 97.6% (top). The profile sweep
+caught the index's width-mask and limit survivors of draws 2 and 3; the stacking caught the
+top's same-index merge survivor of draw 2. ``--only design,bench,gatesim,power`` passed on
+index A and B and top A and B: every run passes on the netlists from all four starting
+states, and the power figures equal the records (23.972, 24.281, 262.756 and 263.032 mW).
+
+A first version ran the sweep as two runs of its own: the design check allows at most 12
+runs and failed with 14. A second replaced the random phases of ``test=random +seed=3``
+with the sweep and lost the default draw's mutant 15 (bit 0 of a slot limit on pipeline 0),
+which that random run had caught, so the random phases now come first.
+
+Left unanswered, and the top's draws 2 and 3 below the bars for that reason:
+
+- The banks' update queues at the top (draw 2: 25, 28, 29, 92, 94, 98, 108; draw 3: 5, 98,
+  100, 107, 109): fill, push, bypass and shift terms. Stacking every lane onto each
+  sub-bank did not catch them, so the top's traffic, which the bank credits pace, does not
+  reach the queue states that the bank's own bench reaches; a check of the queues'
+  occupancy or of exact cycle counts under stacking would be needed, and was not written.
+- Clock gate enables held at 1 (draw 2: 13; draw 3: 8), which change power only.
+- The staging register's write strobe (draw 2: 7), the merge's lane-valid term (draw 2: 24),
+  the command block's table ready and error terms (draw 2: 97; draw 3: 102), and a
+  sub-bank's read-and-clear start and queue take terms (draw 3: 90, 95).
+- The index alone: the staging register's completion term ``pending & ~done_next`` (draws
+  2 and 3), the clear sweep's entry order (draw 2) and the reset of ``u_pipe3.slot_valid``
+  (draw 2).
+
+The full sign-off of every level was not run again on this bench; the layouts are
+unchanged.

@@ -181,6 +181,8 @@ module ctr_pool_tb;
   int steer_profs [$];
   int steer_width = INDEX_W;
   int steer_rotate [64];
+  // Every lane to this sub-bank, where it is not negative
+  int steer_target = -1;
   int random_len_full = 0;
   logic [PROF_W-1:0] prof_pick [PIPES][$];
   int avoid_prof [PIPES];
@@ -238,7 +240,9 @@ module ctr_pool_tb;
     desc_t d;
     int unsigned index [SLOTS];
     for (int s = 0; s < SLOTS; s++) begin
-      if ($urandom_range(0, 99) < conflict_pct) begin
+      if (steer_target >= 0) begin
+        index[s] = NUM_SUB * pick_entry() + steer_target;
+      end else if ($urandom_range(0, 99) < conflict_pct) begin
         index[s] = NUM_SUB * pick_entry() + $urandom_range(0, NUM_SUB - 1);
       end else begin
         index[s] = NUM_SUB * pick_entry() + SLOTS * pipe + s;
@@ -1436,6 +1440,7 @@ module ctr_pool_tb;
       end
     end
 
+    stack_every_queue();
     check_counters(4);
     check_drops();
   endtask
@@ -2086,8 +2091,12 @@ module ctr_pool_tb;
 
   // Random profiles and traffic, everything against the model
   task automatic test_random();
-    int action;
     start_up();
+    random_phases();
+  endtask
+
+  task automatic random_phases();
+    int action;
     random_len_full = 1;
     for (int p = 0; p < PIPES; p++) begin
       for (int e = 0; e < 3; e++) begin
@@ -2129,6 +2138,71 @@ module ctr_pool_tb;
     check_drops();
   endtask
 
+  // The random run's phases, as test=random gives them for the same seed, and then every
+  // slot width (0 to 31) on every slot of the first three entries, loaded into every
+  // pipeline at once, over eleven rounds, with random offsets and shifts. Bases stay in the
+  // lower quarter of the pool, so that narrow fields land inside it, and limits are the
+  // pool's last entry, one of the slot's own indexes, or anywhere, so that indexes fall on
+  // both sides of each limit and on it.
+  task automatic test_profiles();
+    logic [ENTRY_BITS-1:0] value;
+    int width;
+    int shift;
+    int base;
+    int limit;
+    start_up();
+    random_phases();
+    random_len_full = 1;
+    valid_pct = 100;
+    for (int round = 0; round < 11; round++) begin
+      drain();
+      for (int e = 0; e < 3; e++) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          width = (3 * round + e + 7 * s) % 32;
+          shift = $urandom_range(0, 3);
+          base = $urandom_range(0, POOL / 4);
+          case ($urandom_range(0, 3))
+            0, 1: limit = POOL - 1;
+            2: limit = base + ($urandom_range(0, (1 << (width > INDEX_W ? INDEX_W : width)) - 1) << shift);
+            default: limit = $urandom_range(0, POOL - 1);
+          endcase
+          limit = limit > POOL - 1 ? POOL - 1 : limit;
+          value[SLOT_W * s +: SLOT_W] = slot_word(1, $urandom_range(0, 63), width, shift, base, limit);
+        end
+        load_all_pipes(e, with_reserved(value));
+      end
+      for (int p = 0; p < PIPES; p++) begin
+        prof_pick[p] = {0, 1, 2};
+      end
+      traffic = TRAFFIC_RANDOM;
+      clk_cycles(300);
+    end
+    check_counters(4);
+    check_drops();
+  endtask
+
+  // Each sub-bank's update queue in turn, every lane stacked onto it: full rate until the
+  // queue holds the pipelines back, then sparse traffic that empties it and lets updates
+  // bypass it, with read-and-clears of the target's entries in between. The lanes of a
+  // pipeline then often carry one index, which the merge must join.
+  task automatic stack_every_queue();
+    steer_setup(8);
+    for (int target = 0; target < NUM_SUB; target++) begin
+      steer_target = target;
+      steer_entry_low = $urandom_range(0, POOL / NUM_SUB - 8);
+      valid_pct = 100;
+      traffic = TRAFFIC_STEER;
+      clk_cycles(120);
+      read_clear(NUM_SUB * pick_entry() + target);
+      valid_pct = 20;
+      clk_cycles(120);
+      valid_pct = 60;
+      clk_cycles(80);
+      read_clear(NUM_SUB * pick_entry() + target);
+    end
+    steer_target = -1;
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2141,6 +2215,7 @@ module ctr_pool_tb;
       "both_resets": test_both_resets();
       "registers": test_registers();
       "random": test_random();
+      "profiles": test_profiles();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask

@@ -94,7 +94,7 @@ revision A's place between the index's M5 straps (`runs/index_route.rst`).
 | Static IR drop | 0.8% in a partition, 2.2% in the top, 3% added | A: bank 0.65%, index 0.30%, top 1.30% (VDD) and 0.94% (VSS) (run 15). B: index 0.29% (run 3), top 1.08% and 0.99% (run 3). Added at the partitions: worst 1.90% (A) and 1.70% (B) | `runs/release.rst`, `scripts/ir_sum/run.sh` |
 | Clock slew | 60 ps at TT | A: bank 49.5 ps, index 38.7 ps, top 36.7 ps (run 15); B: index 54.2 ps (run 3), top 33.3 ps (run 3); port-register skew of the index 39.7 ps (A) and 31.2 ps (B) against 50 ps | `runs/release.rst`, `runs/index_route.rst` |
 | DRC and LVS | clean | every signed-off level of both revisions: clean in the checked windows, LVS passed (connectivity traced to the pins), no router violations | `runs/release.rst` |
-| Bench coverage and mutants (top) | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.6% branches, 90% and 95% | `runs/bench_first_pass.rst` |
+| Bench coverage and mutants (top) | 90% lines and branches; 85% and 70% of mutants | 98.5% lines, 97.6% branches, 90% and 95% in the sign-off draw; the draws of `--seed 2` (80%, **miss**) and `--seed 3` (65% of control logic, **miss**) fall below the bars, on the banks' update queues | `runs/bench_first_pass.rst` |
 | Cells | about 111,000 placed | bank 11,930 routed (x 4, `b783d89`), index 27,964 routed (run 13), top 30,301 routed (run 14): 105,985 | `runs/bank_backend.rst`, `runs/index_route.rst`, `runs/top_clock_tree.rst` |
 
 Each figure names the run that gave it; the run table in `runs/README.rst` gives the
