@@ -64,11 +64,11 @@ Release 1.0 (both revisions, one frozen RTL and one bank layout):
   hundred), and a fourth outline (361.152 x 183.600 um) -157.2 ps with 18,949. The design
   stays on run 14's outline.
 
-After release 1.0 (`runs/top_hold_buffers.rst`, no layout changed):
+After release 1.0 (no layout changed):
 
-- The index-to-merge hold class, read on sign-off's extraction of top run 15: the lane data
-  leaves the index about 13 ps after the merge registers' hold requirement at FF, and 200 of
-  the 268 paths carry 215 hold buffers. Clocking the whole index later would cost the
+- The index-to-merge hold class (`runs/top_hold_buffers.rst`), read on sign-off's
+  extraction of top run 15: the lane data leaves the index about 13 ps after the merge
+  registers' hold requirement at FF, and 200 of the 268 paths carry 215 hold buffers. Clocking the whole index later would cost the
   pipelines' ready outputs as much (+17.5 ps at SS); a later clock on the lane registers
   alone, inside the index, would rebuild both indexes and both tops and was not run.
 - An ECO step that takes out the hold buffers that the extracted wires show unneeded was
@@ -76,6 +76,13 @@ After release 1.0 (`runs/top_hold_buffers.rst`, no layout changed):
   +12.9 ps and hold +7.5 ps. Its reroute left one M2 violation at `u_bank0`'s edge, which
   sign-off's routing check found, so the step stays off (`HOLD_RECOVERY_RUNS` is empty) and
   run 15 stays revision A's layout.
+- `make handoff-readback` times each level of a hand-off alone in OpenSTA: both release
+  hand-offs agree with the sign-off figures within 5 ps (`runs/handoff.rst`).
+- Second and third mutant draws of the index and the top (`runs/bench_first_pass.rst`): a
+  profile sweep and a stacking phase in two existing runs lifted the index's draws to 29 and
+  30 of 30; the top's draws 2 and 3 stay below the bars, on the banks' update queues. The
+  full sign-off was not run again on this bench; `--only design,bench,gatesim,power` passed
+  on both indexes and both tops with unchanged power.
 
 Revision B gives up the east 8.640 um (`doc/integration.rst`, section "Revision B"). Its
 index run 3 is signed off with utilization 46.7% (plan: at most 48%); the tables keep
