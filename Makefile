@@ -134,7 +134,7 @@ $(call stage_rules,$(1),cts,4_place.odb,5_cts.odb,$(BACKEND_SCRIPTS))
 $(call stage_rules,$(1),route,5_cts.odb,6_route.odb,$(BACKEND_SCRIPTS))
 $(call stage_rules,$(1),eco,6_route.odb,6_eco.odb,$(BACKEND_SCRIPTS),$(strip $(if $(filter $(1),$(ECO_BUFFER_RUNS)),ECO_BUFFERS=1) $(if $(filter $(1),$(HOLD_RECOVERY_RUNS)),ECO_HOLD_RECOVERY=1)),$(call eco_script,$(1)))
 $(call stage_rules,$(1),finish,$(call routed_db,$(1)),6_final.odb,$(BACKEND_SCRIPTS),$(if $(filter 1,$(call eco,$(1))),ECO=1))
-build/$(1)/6_final.gds: build/$(1)/6_final.odb
+build/$(1)/6_final.gds build/$(1)/6_final.spef: build/$(1)/6_final.odb
 endef
 $(foreach run,$(RUNS),$(eval $(call backend_rules,$(run))))
 
@@ -145,13 +145,15 @@ $(foreach run,$(RUNS),$(eval $(call backend_rules,$(run))))
 PARTITIONS := ctr_bank ctr_index-a ctr_index-b
 VIEW_STAGE ?= 6_final
 view_db = build/$(1)/$(VIEW_STAGE).odb
+# A routed database's views are timed on its extracted parasitics (flow/abstract.tcl).
+view_inputs = $(call view_db,$(1)) $(if $(filter 6_%,$(VIEW_STAGE)),build/$(1)/$(VIEW_STAGE).spef)
 
 define view_rules
 $(1)_VIEW_ENV := LEVEL=$(2) REV=$(3) BUILD=build/$(1) MODE_SDC=constraints/$(2).func.sdc \
   ABSTRACT_DB=$(call view_db,$(1))
 
-build/$(1)/.views.stamp: flow/abstract.tcl $(SHARED_SCRIPTS) constraints/$(2).func.sdc $(call view_db,$(1)) FORCE
-	$$(call stamp,$$($(1)_VIEW_ENV),flow/abstract.tcl $(SHARED_SCRIPTS) constraints/$(2).func.sdc $(call view_db,$(1)))
+build/$(1)/.views.stamp: flow/abstract.tcl $(SHARED_SCRIPTS) constraints/$(2).func.sdc $(call view_inputs,$(1)) FORCE
+	$$(call stamp,$$($(1)_VIEW_ENV),flow/abstract.tcl $(SHARED_SCRIPTS) constraints/$(2).func.sdc $(call view_inputs,$(1)))
 
 build/$(1)/$(2).lef: build/$(1)/.views.stamp
 	$$($(1)_VIEW_ENV) VIEW=lef CORNERS=slow openroad -exit -no_init -threads $(THREADS) flow/abstract.tcl 2>&1 | tee build/$(1)/view_lef.log

@@ -7,8 +7,21 @@ set ::timing_model 1
 set ::clock_tree_built [regexp {^[5-9]_} [file tail $::env(ABSTRACT_DB)]]
 source flow/common.tcl
 
+# A routed database is timed on its own extracted parasitics, the SPEF of the same name that
+# its stage wrote, and the view stops without it. Only a database without wires (a placed
+# view for a trial floorplan of the top) is timed on placement estimates.
 set spef [file rootname $::env(ABSTRACT_DB)].spef
-if {[file exists $spef]} {
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  if {![file exists $spef]} {
+    error "$::env(ABSTRACT_DB) is routed, and its extracted parasitics $spef are missing"
+  }
   read_spef $spef
 } else {
   estimate_parasitics -placement

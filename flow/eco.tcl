@@ -24,21 +24,9 @@ set_routing_layers -signal M2-$max_layer -clock $clock_min_layer-$max_layer
 set_global_routing_layer_adjustment M2-$max_layer 0.10
 
 # Parasitics
-# Extracted from the routed wires with the platform's rules, the vias at the resistances
-# that the platform's RC settings give, so that the stage needs no earlier sign-off run.
-# The extraction runs in a session of its own: in this one, the router later lost track
-# of the wires of the extracted nets ("checkConnectivity break") and crashed.
+# Extracted from the routed wires (extract_spef), so that the stage needs no earlier sign-off run.
 set spef $::env(BUILD)/6_route.spef
-set file [open $::env(BUILD)/6_route_extract.tcl w]
-puts $file "read_db $::env(BUILD)/6_route.odb
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms
-}
-define_process_corner -ext_model_index 0 extracted
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef"
-close $file
-exec openroad -exit -no_init -threads $::env(THREADS) $::env(BUILD)/6_route_extract.tcl >& $::env(BUILD)/6_route_extract.log
+extract_spef $::env(BUILD)/6_route.odb $spef
 foreach corner {slow fast typical} {
   read_spef -corner $corner $spef
 }

@@ -18,18 +18,9 @@ set reports $::env(BUILD)/reports
 file mkdir $reports
 global_connect
 
-# Parasitics, extracted in a session of their own as in the ECO stage
+# Parasitics, extracted from the routed wires (extract_spef)
 set spef $::env(BUILD)/6_route.spef
-set file [open $::env(BUILD)/6_route_extract.tcl w]
-puts $file "read_db $::env(BUILD)/6_route.odb
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms
-}
-define_process_corner -ext_model_index 0 extracted
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef"
-close $file
-exec openroad -exit -no_init -threads $::env(THREADS) $::env(BUILD)/6_route_extract.tcl >& $::env(BUILD)/6_route_extract.log
+extract_spef $::env(BUILD)/6_route.odb $spef
 foreach corner {slow fast typical} {
   read_spef -corner $corner $spef
 }
@@ -599,17 +590,7 @@ proc route_changed_nets {touched tag} {
   set db $::env(BUILD)/6_eco_${tag}.odb
   set spef $::env(BUILD)/6_eco_${tag}.spef
   write_db $db
-  set file [open $::env(BUILD)/6_eco_${tag}_extract.tcl w]
-  puts $file "read_db $db
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms
-}
-define_process_corner -ext_model_index 0 extracted
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-write_spef $spef"
-  close $file
-  exec openroad -exit -no_init -threads $::env(THREADS) $::env(BUILD)/6_eco_${tag}_extract.tcl \
-    >& $::env(BUILD)/6_eco_${tag}_extract.log
+  extract_spef $db $spef
   file delete $db
   foreach corner {slow fast typical} {
     read_spef -corner $corner $spef

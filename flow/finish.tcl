@@ -50,6 +50,8 @@ if {$::env(LEVEL) eq "ctr_index"} {
 write_db $::env(BUILD)/6_final.odb
 write_def $::env(BUILD)/6_final.def
 write_verilog $::env(BUILD)/6_final.v
+# Extracted parasitics of the final database, on which the partitions' views are timed
+extract_spef $::env(BUILD)/6_final.odb $::env(BUILD)/6_final.spef
 
 # Timing on the router's wires
 estimate_parasitics -global_routing

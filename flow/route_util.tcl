@@ -23,6 +23,27 @@ proc report_stage_timing {label} {
   return [list $setup_wns $hold_wns]
 }
 
+# Extracted parasitics of a written database, with the platform's rules and the vias at the
+# resistances that the platform's RC settings give, in a session of their own: in an ECO
+# session, the router later lost track of the wires of the extracted nets
+# ("checkConnectivity break") and crashed. The script and the log lie beside the SPEF.
+proc extract_spef {db spef} {
+  set base [file rootname $spef]
+  set file [open ${base}_extract.tcl w]
+  puts $file "read_db $db
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms
+}
+define_process_corner -ext_model_index 0 extracted
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+write_spef $spef"
+  close $file
+  exec openroad -exit -no_init -threads $::env(THREADS) ${base}_extract.tcl >& ${base}_extract.log
+  if {![file exists $spef]} {
+    error "no extracted parasitics in $spef (see ${base}_extract.log)"
+  }
+}
+
 proc pin_center {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
