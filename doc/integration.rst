@@ -195,8 +195,8 @@ The block was timed with these assumptions at its ports:
      - 5% early and late on cells and wires, 10% on the memories, whose
        models are typical only
    * - Corners
-     - SS (0.63 V, 100 C), TT and FF, with the extraction's maximum,
-       nominal and minimum RC
+     - SS (0.63 V, 100 C), TT and FF, all on the kit's one nominal RC
+       extraction
 
 The pipeline inputs are registered at the west edge and ``pipeN_ready`` comes
 straight from a register, which leaves 350 ps of the cycle inside the block.
@@ -289,8 +289,12 @@ A's top has no such guard.
 What was not checked
 --------------------
 
-- The hand-offs of both revisions were built from release 1.0's final databases
-  (``runs/handoff.rst``), but no timing run read them.
+- ``make handoff-readback`` timed each level of both hand-offs alone, from the
+  hand-off's own files (``runs/handoff.rst``), and compared only each level's
+  worst setup and hold slack with the sign-off figures, not path by path.
+- RC corners: every extraction in the flow and the hand-off uses the kit's one
+  set of extraction rules with one model. No minimum or maximum RC corner was
+  extracted or timed.
 - ``make handoff`` writes the block's abstract, timing models, netlist,
   parasitics and constraints, but no timing run spans the chip and the block.
   The chip's timing at the block rests on the budgets and assumptions above.

@@ -167,8 +167,9 @@ APB port
 The APB4 slave runs on ``pclk``. ``pprot`` is ignored. ``pstrb`` selects
 bytes for writes to the staging registers, and is ignored by the other
 registers. Registers in the ``clk`` domain are reached through a four-phase
-handshake, so such an access takes about 5 ``pclk`` cycles including the
-setup cycle, with ``pready`` low meanwhile, and back-to-back accesses about 8. The other registers answer in the first access cycle.
+handshake, so such an access takes 5 to 7 ``pclk`` cycles including the
+setup cycle, also back to back, with ``pready`` low meanwhile. The other
+registers answer in the first access cycle.
 
 .. list-table::
    :header-rows: 1
@@ -193,19 +194,24 @@ setup cycle, with ``pready`` low meanwhile, and back-to-back accesses about 8. T
      - RO
      - ``clk``
      - Bit 0: the clear sweep has ended and the engine takes traffic.
-       Served also during a core reset (then 0), never with an error.
+       Reads are served also during a core reset (then 0), never with an
+       error. Bits 31:1 read 0. ``STATUS`` bit 0 and the commands see the end
+       of the sweep two ``clk`` cycles before ``ready`` rises.
    * - 0x010 to 0x01C
      - ``DROP0`` to ``DROP3``
      - RO
      - ``clk``
      - Dropped updates of pipelines 0 to 3, 32 bits, wrapping, zero after a
-       core reset
+       core reset. A read returns the count at one ``clk`` edge of the access,
+       which includes a descriptor's drops from the fifth ``clk`` edge after it
+       transferred.
    * - 0x020
      - ``RC_INDEX``
      - WO
      - ``clk``
-     - Writing bits 10:0 reads and clears that counter pair. The access
-       completes once the pair has been read and zeroed.
+     - Writing an index, the whole 32-bit value, reads and clears that
+       counter pair. The access completes once the pair has been read and
+       zeroed.
    * - 0x024, 0x028
      - ``RC_BYTES_LO``, ``RC_BYTES_HI``
      - RO
@@ -226,11 +232,13 @@ setup cycle, with ``pready`` low meanwhile, and back-to-back accesses about 8. T
      - WO
      - ``clk``
      - Bits 5:0 entry, bits 9:8 pipeline, bit 16 operation: 0 commits the
-       staging register to the entry, 1 fetches the entry into it
+       staging register to the entry, 1 fetches the entry into it. Other bits
+       are ignored.
 
 Reading a write-only register returns 0 with ``pslverr``. Writing a read-only
 register, and any access to an unlisted offset, completes with ``pslverr`` and
-changes nothing. ``RC_BYTES_*`` and ``RC_PKTS_*`` are zero after ``presetn``.
+changes nothing. Offsets that are not a multiple of 4 are unlisted.
+``RC_BYTES_*`` and ``RC_PKTS_*`` are zero after ``presetn``.
 
 Read-and-clear
 ~~~~~~~~~~~~~~
@@ -264,18 +272,21 @@ state is reset only by ``presetn``, so it survives a core reset.
 * A command that arrives during a core reset, or before the clear sweep has
   ended, completes with ``pslverr`` and changes nothing. ``STATUS`` is the
   exception and reads normally.
-* A command that a core reset interrupts completes with ``pslverr``. It may
-  have taken effect (a counter cleared, an entry committed), since the reset
-  clears that state anyway.
-* A command whose result was formed before a core reset completes with that
-  result and ``OKAY``. The result is held until the APB side has taken it.
+* A command that took effect at least eight ``clk`` cycles before ``rst_n``
+  fell completes with its result and ``OKAY``; the result is held until the
+  APB side has taken it. One that took effect after ``rst_n`` fell completes
+  with ``pslverr``. In between, either response is allowed. A command that
+  completes with ``pslverr`` here may have taken effect (a counter cleared, an
+  entry committed), since the reset clears that state anyway.
 * A ``presetn`` during a command ends the access on the APB side. The command
   may or may not take effect in the ``clk`` domain, and its result is
   discarded.
 
 ``pready`` is low throughout ``presetn`` (it is masked by the synchronized
-reset at once) and for the first edge after it, so no access completes into
-APB logic that is still in reset. An access with ``pslverr`` returns 0 on
+reset at once) and stays low until the APB logic leaves reset, so the earliest
+access completes at the fifth ``pclk`` edge after the release (the sixth where
+the release meets the synchronizer's edge), and no access completes into APB
+logic that is still in reset. An access with ``pslverr`` returns 0 on
 ``prdata``.
 
 Partition ports
@@ -284,9 +295,10 @@ Partition ports
 The partitions are clocked by ``clk`` only, and take a synchronous ``rst_n``
 from the top's reset pipeline. Every partition port is registered inside the
 partition. Every port listed here is timed with 350 ps inside the partition and
-650 ps in the top. The index's pipeline ports keep the die's budgets instead,
-650 ps outside the die and 350 ps inside, since they abut the top's west pins
-and the top adds only its port buffer.
+650 ps in the top. The index's pipeline ports are budgeted from the die's
+pins instead, since they abut the top's west pins and the top adds only its
+port buffers and wires. The plan's table of port budgets gives their figures
+(section "Clocks and constraints").
 
 ``ctr_index``
 ~~~~~~~~~~~~~

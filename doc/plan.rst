@@ -479,9 +479,13 @@ Port budgets are split between the logic outside a level and inside it.
      - Outside
      - Inside
    * - ``pipeN_valid``, ``pipeN_meta``, ``pipeN_len``, ``pipeN_prof``
-     - top and index
+     - top
      - 650 ps
      - 350 ps
+   * - ``pipeN_valid``, ``pipeN_meta``, ``pipeN_len``, ``pipeN_prof``
+     - index
+     - 730 ps (the top's 650 ps, and its port buffers and wires)
+     - 270 ps
    * - ``pipeN_ready``
      - top and index
      - 650 ps
@@ -510,9 +514,10 @@ and the wire across the die gets the rest. Scan shift itself is timed in
 
 The pipelines' last stages sit across the die, which leaves 350 ps at the west
 pins. The first flops therefore sit at the pins (edge 0) and ``ready`` leaves a
-register. The index's ``pipe*`` ports take the top's budgets, because they abut
-the top's west pins through the 1.728-um margin. The top's port buffer in that
-margin falls inside the index's 350 ps, and the flat timing run checks the sum.
+register. The index's ``pipe*`` ports are budgeted from the top's, because they
+abut the top's west pins through the 1.728-um margin: the top's port buffers in
+that margin and their wires take the difference between the two input budgets,
+and the flat timing run checks the sum.
 Every partition port is registered within 20 um of its pin, so 350 ps inside
 is a short wire and one flop.
 
@@ -1400,4 +1405,4 @@ The project's own scripts cover the rest.
        orientation, chains, routing layers, bank origins on the grid in both
        revisions
 
-None of these has run yet. Results go in the run records.
+Every script in this table has run; the run records give their results.
