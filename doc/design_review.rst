@@ -117,9 +117,9 @@ pass on the RTL (see the run records, first bench pass).
      - minor
      - Shift on the M3, M5 and M7 tracks (7.488 um at first, now 8.640 um, see
        S3).
-     - ``scripts/check_floorplan.tcl`` (origins on the track grid; passes on
-       top B run 3), and the routing, DRC and LVS checks of ``ctr_pool-b``
-       (pass in top B run 3's sign-off run, release 1.0)
+     - ``scripts/check_floorplan.tcl`` (origins on the track grid; pass on
+       top B run 4), and the routing, DRC and LVS checks of ``ctr_pool-b``
+       (pass in top B run 4's sign-off run)
    * - m5. The port buffers have no room. The 344 pipeline ports need their
        buffers in the 2-um margin between the die edge and the index.
      - minor
@@ -145,15 +145,15 @@ pass on the RTL (see the run records, first bench pass).
        memories included, at its M5 supply connections, and the check fails
        if either partition's power is missing or zero.
      - The top's power run and ``scripts/ir_sum/run.sh``, which fails on a
-       missing or zero partition power (release 1.0: worst 1.90% in revision
-       A and 1.70% in revision B)
+       missing or zero partition power (top run 16: worst 1.90%; top B run 4:
+       1.70%)
    * - S3. Revision B's shift is off the 0.054-um site grid. 7.488 um is
        138.67 sites and puts every bank gate 36 nm off the die's gate grid.
      - serious
      - Shift of 8.640 um (15 x 0.576 um, 160 sites), on every grid and at
        least 2% of the width.
-     - ``scripts/check_floorplan.tcl`` (origins on the site grid; passes on
-       top B run 3, release 1.0)
+     - ``scripts/check_floorplan.tcl`` (origins on the site grid; pass on
+       top B run 4)
    * - O1. The top loses room on a 1.9-to-1 outline. Beside a 79.92-um bank a
        spine segment is 829 um², so run 14's 569 and 540 um² of spine cells
        read 69% and 65% against 60%, and the top keeps about 10,700 of its

@@ -10,10 +10,14 @@ on M9, two clocks and two resets. Revision B is the same block with the east
 Interface, and the reasons behind the floorplan, the budgets and the grid in
 the Plan.
 
-Both revisions are signed off in release 1.0 (``runs/release.rst``): revision A
-with top run 15, which is run 14's layout flow with the scan chains stitched again by
-clock leaf, and revision B with top run 3. The figures below name the run that gave
-them. Its aspect of
+Each partition's timing views are written from its final layout and timed on that
+layout's extracted parasitics. On those views, revision A is signed off with top run 16
+(``runs/partition_views.rst``). Revision B's top run 4 passes every sign-off check but
+the port-register skew at the top's scan ports, 63.7 ps against 50 ps, which stands in
+``signoff/pending``; revision B is therefore not signed off. Release 1.0
+(``runs/release.rst``) signed off both revisions, with top run 15 and top B run 3, on
+views timed on placement estimates. The figures below name the run that gave
+them. The die's aspect of
 1.52 to 1 misses the specification's 1.9 to 2.1; an outline of 1.9 to 1 was
 tried and not adopted, and the run records give the trials.
 
@@ -279,8 +283,9 @@ is signed off: setup +5.3 ps, hold +3.1 ps, port-register skew 31.2 ps against
 utilization 46.7%. Its ports have revision A's budgets, and its timing views
 are its own.
 
-Revision B's top is run 3, signed off in release 1.0 (``runs/release.rst``): setup
-+5.0 ps, hold +8.3 ps, clock slew 33.3 ps at TT, IR drop 1.08% (VDD) and 0.99% (VSS).
+Revision B's top is run 4 (``runs/partition_views.rst``): setup +0.6 ps, hold +5.8 ps,
+clock slew 49.0 ps at TT, IR drop 1.11% (VDD) and 1.00% (VSS). Its port-register skew
+at the top's scan ports is 63.7 ps at SS against 50 ps, so it is not signed off.
 Its route stage lays a one-pitch M3 routing obstruction along the west and east edges
 of each bank, because runs 1 and 2 had routed vias on the last M3 track beside
 ``u_bank1``, whose M2 enclosures stood 13 nm from the bank's M2 obstruction. Revision
@@ -289,8 +294,8 @@ A's top has no such guard.
 What was not checked
 --------------------
 
-- ``make handoff-readback`` timed each level of both hand-offs alone, from the
-  hand-off's own files (``runs/handoff.rst``), and compared only each level's
+- ``make handoff-readback`` times each level of a hand-off alone, from the
+  hand-off's own files (``runs/handoff.rst``), and compares only each level's
   worst setup and hold slack with the sign-off figures, not path by path.
 - RC corners: every extraction in the flow and the hand-off uses the kit's one
   set of extraction rules with one model. No minimum or maximum RC corner was
@@ -306,6 +311,8 @@ What was not checked
   partitions without extracting devices. The kit has no antenna rules.
 - Scan was checked by shifting a pattern through each chain in simulation.
   No test patterns or fault coverage exist.
-- Revision A's floorplan check fails on the spine between ``u_bank0`` and the index,
-  which holds 60.2% of its area in cells against 60% (top run 15; run 14 held 62.7%).
-  Revision B's top run 3 holds 60.0% there and passes.
+- Both tops' floorplan checks fail on the spine between ``u_bank0`` and the index,
+  which holds 60.5% (top run 16) and 60.6% (top B run 4) of its area in cells against
+  60%.
+- No hand-off was built from top B run 4, which is not signed off. Revision A's
+  hand-off was built from top run 16 (``runs/handoff.rst``).

@@ -541,7 +541,9 @@ At the top the partitions leave the clock net in the same way. Each is then
 fed straight from the clock pin, with a buffer at either end of the wire, and
 a chain of buffers (about 24 ps each at SS) brings its registers, that is the
 pin's arrival plus the insertion delay that its timing view gives, to the mean
-arrival of the top's own registers. On the first top tree, with the
+arrival of the top's own registers, where the pin's arrival leaves room for it.
+Each timing view is written from the partition's final layout and timed on that
+layout's extracted parasitics. On the first top tree, with the
 partitions left on the net, the builder padded the register tree with 900 ps
 of buffers to match them.
 

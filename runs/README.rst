@@ -790,3 +790,33 @@ this folder, each named after its subject.
      - 764 in the router's own session; sign-off's routing check: 1 (M2 at ``u_bank0``'s edge)
      - 102 hold buffers (7.6) fewer than run 15
      - ``top_hold_buffers.rst``
+   * - every partition, release run from an empty folder on views timed on extracted parasitics (``ctr_bank``, ``ctr_index-a``, ``ctr_index-b``)
+     - ``4bcfab3``
+     - synthesis to sign-off
+     - final databases byte-identical to release 1.0's; only the views changed; SIGNOFF PASS at the release bars
+     -
+     -
+     -
+     -
+     -
+     - ``partition_views.rst``, ``release.rst``
+   * - ``ctr_pool-a``, run 16 (run 15's flow on the extracted views)
+     - ``4bcfab3``
+     - synthesis to sign-off
+     - +6.0 (-26.6 before the ECO, +17.4 after global-route repair)
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 4,428
+     - ``partition_views.rst``
+   * - ``ctr_pool-b``, run 4 (run 3's flow on the extracted views)
+     - ``4bcfab3``
+     - synthesis to sign-off
+     - +0.6 (-29.9 before the ECO, +15.3 after global-route repair); port skew 63.7 ps, **sign-off fails**
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 4,450
+     - ``partition_views.rst``

@@ -126,3 +126,36 @@ the top and the views enter it only through their pin loads; that the slow views
 0.91 ps below sign-off and the fast views equal to it was not traced further. Drivers
 without parasitics are counted and not judged: 301 at top A, 151 at index A and 102 at
 the bank, among them loadless tree loads (``clkload*``) and ports held by case analysis.
+
+Hand-off of revision A on the extracted partition views
+-------------------------------------------------------
+
+After the release run on extracted partition views (``release.rst``), ``make handoff
+REV=a`` built revision A's hand-off from that build's final databases: top run 16
+(``def50c0d...``), the bank (``713a852b...``) and index run 13 (``4db9ea46...``), 27 files
+with a manifest (it names ``edecb89``, with this record's documents and records not yet
+committed). Its partition views are the ones that the view step writes, timed on
+the hand-off's own SPEF. ``make handoff-readback REV=a`` then read it back against
+``runs/signoff.csv``, whose top figures had been renewed from run 16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at SS, read back (sign-off)
+     - Hold at FF, read back (sign-off)
+   * - top A (run 16)
+     - +5.96 ps (+5.96)
+     - +9.49 ps (+9.49)
+   * - index A (run 13)
+     - +4.67 ps (+2.82)
+     - +4.84 ps (+4.84)
+   * - bank
+     - +48.04 ps (+48.98)
+     - +1.99 ps (+1.99)
+
+6 of 6 passed, and the bad input (the top's SDC without its derates) read +56.89 ps of
+setup on the top and failed, so ``--bad`` passed. Top A's read-back now equals its
+sign-off figures, where release 1.0's read +12.33 ps against +13.24. No hand-off was
+built from top B run 4, which is not signed off.
+

@@ -3,8 +3,98 @@ Release 1.0
 
 A release run needs, in one session, a clean checkout and an empty build folder,
 ``make signoff`` for both revisions and the sign-off command with ``--release`` on
-every level of both. The second release run below is release 1.0's. The first
-attempt, a session earlier, is kept after it.
+every level of both. The release run on extracted partition views, first below,
+made no release, since revision B's top failed sign-off. The second release run is
+release 1.0's, and its first attempt, a session earlier, is kept after it.
+
+Release run on extracted partition views (not a release)
+--------------------------------------------------------
+
+Release 1.0's partition views were timed on placement estimates, and the view step
+now times them on the final layouts' extracted parasitics (``4bcfab3``,
+``partition_views.rst``). Both revisions were therefore built and signed off again.
+Revision A passes at the release bars; revision B's top does not, so no release was
+made.
+
+A fresh clone of ``4bcfab3`` (working tree clean) with ``build/`` a link to a new, empty
+folder, started at 23:28 UTC::
+
+    make -j3 THREADS=8 signoff REV="a b" SIGNOFF_ARGS="-j 6 --release"
+
+No commit was pulled into the clone. A continuous-integration run (``edecb89``, 13 of 13)
+shared the cores for about 9 minutes during the partitions' stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Views or final database (elapsed from 23:28)
+     - Against release 1.0
+   * - ``ctr_bank``
+     - views at 0 h 48 min
+     - final database byte-identical (sha256 ``713a852b...``); views timed on its SPEF
+   * - ``ctr_index-a``
+     - views at 1 h 26 min
+     - final database byte-identical to run 13 (``4db9ea46...``)
+   * - ``ctr_index-b``
+     - views at 1 h 33 min
+     - final database byte-identical to run 3 (``c7d9a315...``)
+   * - ``ctr_pool-a``
+     - final at 3 h 27 min
+     - run 16, a new layout on the new views
+   * - ``ctr_pool-b``
+     - final at 3 h 29 min
+     - run 4, a new layout on the new views; no router violation after the route stage
+
+Both tops ran detailed routing side by side (1 h 29 min and 1 h 18 min). The sign-off
+step took 1 h 14 min.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Revision A
+     - Revision B
+   * - ``signoff_bank``
+     - SIGNOFF PASS, 27 checks (10 min)
+     - SIGNOFF PASS, 27 checks (10 min)
+   * - ``signoff_index``
+     - SIGNOFF PASS, 27 checks: setup +2.8 ps, hold +4.8 ps
+     - SIGNOFF PASS, 27 checks: setup +5.3 ps, hold +3.1 ps
+   * - ``signoff_top``
+     - **SIGNOFF PASS**, 29 checks: setup +6.0 ps, hold +9.5 ps, power 262.74 mW, IR
+       drop 1.30% and 1.03%, clock slew 42.1 ps; DRC done 52 min into the run
+     - **SIGNOFF FAIL**, 29 passed with ``frozen``, ``clocks`` failed: port skew
+       63.7 ps at SS and 52.4 ps at TT against 50 ps; setup +0.6 ps, hold +5.8 ps,
+       power 263.24 mW, IR drop 1.11% and 1.00%, clock slew 49.0 ps
+   * - ``flat_timing`` and its bad input
+     - pass: setup +0.86 ps, hold +4.26 ps
+     - pass: setup +0.61 ps, hold +3.10 ps
+   * - ``ir_sum`` and its bad input
+     - pass: worst 1.904% (VDD at ``u_bank1``)
+     - pass: worst 1.701%
+   * - ``floorplan_bank``, ``floorplan_index``
+     - pass
+     - pass
+   * - ``floorplan_top``
+     - fails the outline (1.518 to 1) and the spine segment (60.5%)
+     - fails the spine segment (60.6%)
+   * - Scan shift, bank, index and top
+     - pass (top 16 min)
+     - pass (top 16 min)
+   * - ``latency``, ``xprop``
+     - pass
+     - pass
+
+``make signoff`` ended with one failed step in revision A and two in revision B. The
+``lock`` check read N/A in every sign-off run, since the clone stood outside the
+project's folder; ``signoff lock`` in the project's checkout read ``LOCK PASS``. The
+``record`` checks passed against release 1.0's figures, within 2% (a slack within
+20 ps). The spine segment rows and top B's port-skew rows were written into
+``signoff/pending`` after the run; ``partition_views.rst`` gives their causes. After
+the run, ``signoff run ... --only size,routing,slack,power,placement,structure --record``
+(in two parts for top A) renewed both tops' figures in ``signoff.csv`` from top run 16
+and top B run 4, cell area included.
 
 Second release run
 ------------------

@@ -50,36 +50,36 @@ ctr_pool-a,bench_measure_end_ns,7706
 ctr_pool-a,bench_measure_start_ns,1706
 ctr_pool-a,bench_peak_updates_per_cycle,16
 ctr_pool-a,bench_updates_per_kcycle,16000
-ctr_pool-a,cell_area_um2,4425.55
+ctr_pool-a,cell_area_um2,4428.41
 ctr_pool-a,core_area_um2,66445.6
 ctr_pool-a,die_area_um2,66617.3
 ctr_pool-a,excepted_endpoints,832
 ctr_pool-a,exceptions,18
-ctr_pool-a,hold_slack_ns,0.006986
+ctr_pool-a,hold_slack_ns,0.009491
 ctr_pool-a,max_delays_ns,1
 ctr_pool-a,period_ns,1
-ctr_pool-a,power_mw,262.756
-ctr_pool-a,setup_slack_ns,0.013243
+ctr_pool-a,power_mw,262.74
+ctr_pool-a,setup_slack_ns,0.005962
 ctr_pool-a,sustained_throughput_pct,100
 ctr_pool-a,synth_cells,21327
 ctr_pool-a,timed_endpoints,22872
-ctr_pool-a,wire_length_um,426703
+ctr_pool-a,wire_length_um,426336
 ctr_pool-b,bench_heavy_conflict_lost_cycles,15
 ctr_pool-b,bench_measure_end_ns,7706
 ctr_pool-b,bench_measure_start_ns,1706
 ctr_pool-b,bench_peak_updates_per_cycle,16
 ctr_pool-b,bench_updates_per_kcycle,16000
-ctr_pool-b,cell_area_um2,4415.73
+ctr_pool-b,cell_area_um2,4449.86
 ctr_pool-b,core_area_um2,64640
 ctr_pool-b,die_area_um2,64807.1
 ctr_pool-b,excepted_endpoints,832
 ctr_pool-b,exceptions,18
-ctr_pool-b,hold_slack_ns,0.00832
+ctr_pool-b,hold_slack_ns,0.005845
 ctr_pool-b,max_delays_ns,1
 ctr_pool-b,period_ns,1
-ctr_pool-b,power_mw,263.032
-ctr_pool-b,setup_slack_ns,0.005022
+ctr_pool-b,power_mw,263.244
+ctr_pool-b,setup_slack_ns,0.000607
 ctr_pool-b,sustained_throughput_pct,100
 ctr_pool-b,synth_cells,21327
 ctr_pool-b,timed_endpoints,22872
-ctr_pool-b,wire_length_um,424838
+ctr_pool-b,wire_length_um,429734
