@@ -44,8 +44,8 @@ Clocks and resets
 
 Both clocks must run while their resets are low, because the datapath
 registers use synchronous reset. Both resets are released through
-synchronizers, so the first edge at which logic leaves reset is two to three
-edges of its own clock after the release.
+synchronizers, and the APB logic first acts at the fourth ``pclk`` edge after
+``presetn`` rises (the fifth where the release meets the synchronizer's edge).
 Every ``pipeN_ready`` is a register with a synchronous reset, so it falls at
 the second rising edge of ``clk`` after ``rst_n`` falls (one edge in the
 reset synchronizer, one in the reset register of the index partition). From
@@ -169,7 +169,8 @@ bytes for writes to the staging registers, and is ignored by the other
 registers. Registers in the ``clk`` domain are reached through a four-phase
 handshake, so such an access takes 5 to 7 ``pclk`` cycles including the
 setup cycle, also back to back, with ``pready`` low meanwhile. The other
-registers answer in the first access cycle.
+registers answer in the first access cycle. After ``presetn``, both counts
+start as given in `Resets and the APB handshake`_.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +287,9 @@ state is reset only by ``presetn``, so it survives a core reset.
 reset at once) and stays low until the APB logic leaves reset, so the earliest
 access completes at the fifth ``pclk`` edge after the release (the sixth where
 the release meets the synchronizer's edge), and no access completes into APB
-logic that is still in reset. An access with ``pslverr`` returns 0 on
+logic that is still in reset. An access whose setup phase ends before the edge
+at which the APB logic first acts (`Clocks and resets`_) is taken at that edge,
+as if its setup phase had ended there. An access with ``pslverr`` returns 0 on
 ``prdata``.
 
 Partition ports
