@@ -340,3 +340,37 @@ Left unanswered, and the top's draws 2 and 3 below the bars for that reason:
 
 The full sign-off of every level was not run again on this bench; the layouts are
 unchanged.
+
+The index's clear sweep ended after its first entry
+---------------------------------------------------
+
+A fault in the index's clear sweep passed every run of the bench. It inverts the condition
+that ends the sweep in ``ctr_index_staging`` (``if (sweeping && (sweep_entry == '1))``
+becomes ``if (!(sweeping && (sweep_entry == '1)))``). The sweep then clears entry 0 and
+stops, so entries 1 to 63 of the four profile tables keep what they held before a core
+reset. ``ready`` shows nothing, since it waits for the banks' 128-entry sweeps as well, and
+those are unchanged. After every core reset the bench steered traffic on entry 0 alone and
+loaded any other entry before using it, so no run read an entry that only the sweep
+clears.
+
+``test=core_reset`` now ends with a fourth section. Every entry of every pipeline's table
+is loaded with the steering profile, and traffic on all 64 entries counts and is read back.
+After a core reset and its sweep, traffic runs on all 64 entries of every pipeline, each
+counter that the traffic can reach (entries 0 and 1 of all 16 sub-banks) is read and
+cleared against the model's zero, the ``DROP`` registers are read, and each entry is
+fetched, on pipeline ``entry mod 4``, and its eight ``STAGE`` words compared with zero.
+
+Runs (``signoff run signoff/ctr_pool.toml --only design,bench`` on the checkout, and on a
+scratch copy with the fault applied):
+
+- As committed: 16 of 16 items pass. ``test=core_reset`` runs 76 us of simulated time in
+  1.2 s (16 us before).
+- With the fault: ``BENCH FAIL core_reset: counter 0 read 108562 bytes, 88 packets; model
+  holds 0, 0 in all``. With ``+keep_going`` the same run also reports counter 1, and the
+  fetches of entries 1 to 63 read their old profile in all eight ``STAGE`` words (504
+  mismatches).
+
+``--only lock,design,bench,coverage,mutants`` on revision A's top passed: lines 98.5% and
+branches 97.6%, and the default draw 27 of 30 and control 19 of 20, as before, since the
+draw comes from the RTL, which did not change. Gatesim was not run with the new section:
+it needs every level's final netlist, and this build had none.

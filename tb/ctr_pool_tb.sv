@@ -1767,6 +1767,50 @@ module ctr_pool_tb;
     clk_cycles(200);
     check_counters(4);
     check_drops();
+
+    // 4: every profile entry of every table counts before a reset and nothing after it
+    reset_clears_profiles();
+  endtask
+
+  // The clear sweep after a core reset writes zero into every profile entry of all four
+  // tables. Each entry is first loaded with a steering profile, and traffic on all of them
+  // counts. After the reset, traffic on every entry of every pipeline must count nothing,
+  // and a fetch of each entry must read zero in the staging registers.
+  task automatic reset_clears_profiles();
+    int profiles;
+    profiles = 1 << PROF_W;
+    traffic = TRAFFIC_IDLE;
+    steer_width = INDEX_W;
+    steer_entry_list = {};
+    steer_entry_low = 0;
+    steer_entry_count = 2;
+    steer_profs = {};
+    for (int e = 0; e < profiles; e++) begin
+      load_all_pipes(e, steer_profile(0, INDEX_W, POOL - 1));
+      steer_rotate[e] = 0;
+      steer_profs.push_back(e);
+    end
+    traffic = TRAFFIC_STEER;
+    clk_cycles(200);
+    check_counters(0);
+
+    core_reset(CORE_RESET_CYCLES, 0.45);
+    if (core_down) begin
+      @(ready_rose);
+    end
+    traffic = TRAFFIC_STEER;
+    clk_cycles(300);
+    drain();
+    // Every counter that the steering traffic can reach
+    for (int i = 0; i < NUM_SUB * steer_entry_count; i++) begin
+      read_clear(i);
+    end
+    check_drops();
+    for (int e = 0; e < profiles; e++) begin
+      prof_cmd(e % PIPES, e, 1, 0);
+      check_staging();
+    end
+    steer_profs = {0};
   endtask
 
   // APB reset alone, across every phase of the handshake
